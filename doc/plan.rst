@@ -372,13 +372,22 @@ drift_tracker   report entries, fit, filtered step, displacement, per-lane param
 apb_regs        APB slave on ``pclk``, configuration copy to the core shadow, status, read-back
 jtag_tap        IEEE 1149.1 TAP with BYPASS, IDCODE and the MBIST registers
 reset_ctrl      reset synchronisers and test bypass
-tfs_spine       a register stage for each lane's report, parameters, configuration, status and reset, and one for each half of the south strip
+tfs_spine       a register stage for each lane's report, parameters, configuration, status and reset, and a relay and a half stage for each half of the south strip
 ==============  =============================================================================
 
 The configuration is held on ``pclk`` and copied to a core-side shadow by a
 four-phase handshake after every register write, after every ``presetn`` release
 and whenever the core side asks for it after a core reset. The shadow feeds the
 tracker and the lanes, which apply it at a stack boundary.
+
+The synchronised core reset, the configuration and the memory test controls reach
+the lanes through three spine registers: a relay stage about one lane pitch from the
+control, a half stage between the middle lanes of each half, and each lane's own
+stage. The memory test results come back through the same three. With the half
+stage fed from the control in one cycle, the top's placement (top place 7) missed
+setup by 134.5 ps at SS on the 316 um from the reset synchroniser to the half stage,
+and the configuration registers' paths to it by 81 ps, so each crossing of two lane
+pitches was split in two.
 
 Floorplan
 ---------

@@ -43,9 +43,22 @@ module tfs_spine (
 );
 
   // half stages, one for lanes 0 to 3 and one for lanes 4 to 7, in the south strip
-  // between the middle lanes of each half. Configuration, memory test and the core
-  // reset cross the strip from the control to a half stage in one cycle and from
-  // there to each lane's stage in the next
+  // between the middle lanes of each half, and a relay stage for each half between
+  // the control and the half stage. Configuration, memory test and the core reset
+  // cross the strip from the control to a relay stage in one cycle, to the half stage
+  // in the next and from there to each lane's stage in the third; the memory test
+  // results come back through the same stages. A path from the control to a half
+  // stage in one cycle missed setup at placement (top place 7, -134.5 ps at SS).
+  logic [1:0]       relay_rst_n;
+  logic [1:0]       relay_cfg_valid;
+  logic [1:0]       relay_cfg_resample;
+  logic [1:0][7:0]  relay_cfg_min_score;
+  logic [1:0]       relay_bist_mode;
+  logic [1:0]       relay_bist_start;
+  logic [7:0]       relay_bist_done;
+  logic [7:0][10:0] relay_bist_fail;
+  logic [7:0]       half_bist_done;
+  logic [7:0][10:0] half_bist_fail;
   logic [1:0]       half_rst_n;
   logic [1:0]       half_cfg_valid;
   logic [1:0]       half_cfg_resample;
@@ -60,7 +73,21 @@ module tfs_spine (
   for (genvar half = 0; half < 2; half++) begin : g_half
     (* keep *)
     always_ff @(posedge clk) begin
-      half_rst_n[half] <= rst_n;
+      relay_rst_n[half] <= rst_n;
+      half_rst_n[half] <= relay_rst_n[half];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!relay_rst_n[half]) begin
+        relay_cfg_valid[half] <= 1'b0;
+        relay_bist_mode[half] <= 1'b0;
+        relay_bist_start[half] <= 1'b0;
+      end else begin
+        relay_cfg_valid[half] <= cfg_valid;
+        relay_bist_mode[half] <= bist_mode;
+        relay_bist_start[half] <= bist_start;
+      end
     end
 
     (* keep *)
@@ -70,29 +97,45 @@ module tfs_spine (
         half_bist_mode[half] <= 1'b0;
         half_bist_start[half] <= 1'b0;
       end else begin
-        half_cfg_valid[half] <= cfg_valid;
-        half_bist_mode[half] <= bist_mode;
-        half_bist_start[half] <= bist_start;
+        half_cfg_valid[half] <= relay_cfg_valid[half];
+        half_bist_mode[half] <= relay_bist_mode[half];
+        half_bist_start[half] <= relay_bist_start[half];
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      half_cfg_resample[half] <= cfg_resample;
-      half_cfg_min_score[half] <= cfg_min_score;
+      relay_cfg_resample[half] <= cfg_resample;
+      relay_cfg_min_score[half] <= cfg_min_score;
+      half_cfg_resample[half] <= relay_cfg_resample[half];
+      half_cfg_min_score[half] <= relay_cfg_min_score[half];
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!half_rst_n[half]) begin
-        bist_done[4 * half +: 4] <= '0;
-        bist_fail[4 * half +: 4] <= '0;
+        half_bist_done[4 * half +: 4] <= '0;
+        half_bist_fail[4 * half +: 4] <= '0;
       end else begin
-        bist_done[4 * half +: 4] <= stage_bist_done[4 * half +: 4];
-        bist_fail[4 * half +: 4] <= stage_bist_fail[4 * half +: 4];
+        half_bist_done[4 * half +: 4] <= stage_bist_done[4 * half +: 4];
+        half_bist_fail[4 * half +: 4] <= stage_bist_fail[4 * half +: 4];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!relay_rst_n[half]) begin
+        relay_bist_done[4 * half +: 4] <= '0;
+        relay_bist_fail[4 * half +: 4] <= '0;
+      end else begin
+        relay_bist_done[4 * half +: 4] <= half_bist_done[4 * half +: 4];
+        relay_bist_fail[4 * half +: 4] <= half_bist_fail[4 * half +: 4];
       end
     end
   end
+
+  assign bist_done = relay_bist_done;
+  assign bist_fail = relay_bist_fail;
 
   // one stage at each lane's drop point, with its own copy of the reset. The shared
   // signals keep a register for every lane, because one register could not reach

@@ -77,3 +77,32 @@ proc mend_scan_hold {master_name step margin} {
   }
   utl::info FLW 965 "$mended scan inputs given delay cells for hold"
 }
+
+# port registers' spread about the mean arrival at each corner
+proc report_port_spread {stage} {
+  set inputs [get_ports {pix_* stk_tready rst_n prm_* cfg_* bist_mode bist_start scan_in*}]
+  set registers {}
+  foreach object [concat [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$object is_top_level_port]} {
+      dict set registers [get_full_name [$object instance]] 1
+    }
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    set inst [get_full_name [$pin instance]]
+    if {[dict exists $registers $inst]} {
+      dict for {corner seconds} $corners {
+        dict lappend offsets $corner [list [expr {($seconds - [dict get $means $corner]) * 1e12}] $inst]
+      }
+    }
+  }
+  dict for {corner items} $offsets {
+    set sorted [lsort -real -index 0 $items]
+    lassign [lindex $sorted 0] early early_name
+    lassign [lindex $sorted end] late late_name
+    utl::info FLW 967 [format "%s: %d port registers at %s, from %+.1f ps (%s) to %+.1f ps (%s)" \
+      $stage [llength $items] $corner $early $early_name $late $late_name]
+  }
+}

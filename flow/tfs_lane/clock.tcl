@@ -15,16 +15,26 @@ report_corner_slack "clock tree"
 
 # stk_tready reaches the enables of the egress clock gates with 411 ps of the period left, and
 # the tree clocks each gate ahead of its flip-flops by the gate's own subtree, about 230 ps, which
-# leaves too little. Their clock pins are delayed instead, so that their flip-flops trail the
-# mean. The output gate gets two cells, about 120 ps, since its flip-flops drive stk_tdata, whose
-# output budget a third cell would break.
+# leaves too little. The skid gate's clock pin is delayed by four cells instead. The output gate
+# keeps its clock: with two delay cells there its flip-flops, which drive stk_tdata, trailed the
+# mean arrival by 134 ps at SS (route 5) against the port window of 47 ps, so setup repair takes
+# the port's path to its enable instead.
 delay_pin u_stackbuf.u_skid_gate.u_icg CLK HB4xp67_ASAP7_75t_L 4 \
   u_stackbuf.u_skid_gate.u_icg_clock_delay
-delay_pin u_stackbuf.u_out_gate.u_icg CLK HB4xp67_ASAP7_75t_L 2 \
-  u_stackbuf.u_out_gate.u_icg_clock_delay
+# the ingress registers led the mean by 68 ps at SS (route 5), their gate being fed off a shallow
+# branch, so the gate's clock pin gets one delay cell
+delay_pin u_ingress.u_port_gate.u_icg CLK HB4xp67_ASAP7_75t_L 1 u_ingress.u_port_gate.u_icg_clock_delay
+# Behind its four delay cells the skid gate's enable met hold by only 4 ps at FF, and hold repair
+# leaves it, since the port's net also feeds the output gate's enable, which has little setup
+# slack. The skid gate's enable gets a delay cell of its own.
+delay_pin u_stackbuf.u_skid_gate.u_icg ENA HB1xp67_ASAP7_75t_L 1 u_stackbuf.u_skid_gate.u_icg_enable_delay
 detailed_placement
+
+# the port budgets follow the mean arrival of the changed tree
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_arrivals clk
+report_port_spread "clock tree edited"
 
 # hold repair may use the delay cells, which the platform's *xp* pattern bars, since buffers
 # alone took over 10,000 cells for the scan paths between branches of the tree
@@ -38,3 +48,4 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corner_slack "clock tree repaired"
+report_port_spread "clock tree repaired"

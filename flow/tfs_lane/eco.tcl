@@ -6,35 +6,6 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
-# port registers' spread about the mean arrival at each corner
-proc report_port_spread {stage} {
-  set inputs [get_ports {pix_* stk_tready rst_n prm_* cfg_* bist_mode bist_start scan_in*}]
-  set registers {}
-  foreach object [concat [get_fanout -from $inputs -endpoints_only -flat] \
-      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {![$object is_top_level_port]} {
-      dict set registers [get_full_name [$object instance]] 1
-    }
-  }
-  lassign [::clock_arrival::measure clk] name pins means
-  set offsets {}
-  dict for {pin corners} $pins {
-    set inst [get_full_name [$pin instance]]
-    if {[dict exists $registers $inst]} {
-      dict for {corner seconds} $corners {
-        dict lappend offsets $corner [list [expr {($seconds - [dict get $means $corner]) * 1e12}] $inst]
-      }
-    }
-  }
-  dict for {corner items} $offsets {
-    set sorted [lsort -real -index 0 $items]
-    lassign [lindex $sorted 0] early early_name
-    lassign [lindex $sorted end] late late_name
-    utl::info FLW 967 [format "%s: %d port registers at %s, from %+.1f ps (%s) to %+.1f ps (%s)" \
-      $stage [llength $items] $corner $early $early_name $late $late_name]
-  }
-}
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set before {}
@@ -49,60 +20,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
 
-# the scan stage of run 5 named the chain ends' buffers after their ports, and sign-off's reader
-# of the SPEF cannot match those bracketed names to the layout
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *_scan_buffer $name] && [string first \[ $name] >= 0} {
-    set renamed [string map {\[ _ \] {}} $name]
-    $inst rename $renamed
-    dict set before $renamed [dict get $before $name]
-    dict unset before $name
-    utl::info FLW 966 "$name renamed $renamed"
-  }
-}
-
-# the plane, staging and store banks' clock gates drive a macro clock pin each, too slowly for
-# the clock slew limit at SS with one drive strength
-set gate_master [$db findMaster ICGx2_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ([string match *u_bank.u_clock_gate.u_icg $name]
-      || [string match u_decimator.u_store.u_*_gate.u_icg $name])} {
-    $inst swapMaster $gate_master
-  }
-}
-
-# port registers
-# The egress registers trailed the mean by 134 ps at SS behind the two delay cells on their
-# gate's clock pin. The cells go, and stk_tready's path to the gate's enable is repaired instead.
-set out_gate [$block findInst u_stackbuf.u_out_gate.u_icg]
-set clock_pin [$out_gate findITerm CLK]
-set net [$clock_pin getNet]
-while {1} {
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL" || ![string match u_stackbuf.u_out_gate.u_icg_clock_delay_* [$driver getName]]} {
-    break
-  }
-  set input [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  set net $input
-}
-$clock_pin connect $net
-
-# the ingress registers led the mean by 68 ps at SS, their gate being fed off a shallow branch
-delay_pin u_ingress.u_port_gate.u_icg CLK HB4xp67_ASAP7_75t_L 1 u_ingress.u_port_gate.u_icg_clock_delay
-
-# The skid gate's clock comes through four delay cells, and stk_tready then reaches its enable
-# only 4 ps after the hold check at FF. Hold repair leaves it, since the port's net also feeds the
-# output gate's enable, which has little setup slack, so the skid gate's enable gets a cell alone.
-delay_pin u_stackbuf.u_skid_gate.u_icg ENA HB1xp67_ASAP7_75t_L 1 u_stackbuf.u_skid_gate.u_icg_enable_delay
+# The edits that the first rounds made here on route 5 (chain-end buffers renamed, macro clock
+# gates at ICGx2, the port gates' delay cells) are made by the scan and tree stages since, so
+# the round now repairs timing against sign-off's parasitics alone.
 
 # port budgets follow the mean arrival of the changed tree, and sign-off's parasitics are read
 # after the constraints, whose loads they would otherwise miss
@@ -241,7 +161,34 @@ foreach net_name [dict keys $touched] {
 utl::info FLW 964 "$rerouted nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+orfs_write_db $::env(ECO_RESULTS)/eco_before_route.odb
+
+# A pin whose access points new cells took stops the router in a later iteration (DRT-1231), on
+# a net that was not touched. Each such pin's nets lose their wires too, and the router runs
+# again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "router stopped at $pin_name, whose instance is not found: $message"
+  }
+  utl::info FLW 963 "round $attempt stopped at $pin_name: its cell's nets are routed again"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -113,14 +113,34 @@ foreach half {0 1} west {1 5} east {2 6} {
   lappend halves [fence spine_half_$half [expr {[lindex [dict get $south_span $west] 1] + $gap}] $core_bottom \
     [expr {[lindex [dict get $south_span $east] 0] - $gap}] [expr {$lane_bottom - $halo}]]
 }
+# and a relay stage for each half between the half stage and the control, between lanes 2 and 3
+# and between lanes 4 and 5, since a path from the control to a half stage in one cycle missed
+# setup at placement
+set relays {}
+foreach half {0 1} west {2 4} east {3 5} {
+  lappend relays [fence spine_relay_$half [expr {[lindex [dict get $south_span $west] 1] + $gap}] \
+    $core_bottom [expr {[lindex [dict get $south_span $east] 0] - $gap}] [expr {$lane_bottom - $halo}]]
+}
 set per_half {half_rst_n 1 half_cfg_valid 1 half_cfg_resample 1 half_bist_mode 1 half_bist_start 1 \
-  half_cfg_min_score 8 bist_done 4 bist_fail 44}
+  half_cfg_min_score 8 half_bist_done 4 half_bist_fail 44}
+set per_relay {relay_rst_n 1 relay_cfg_valid 1 relay_cfg_resample 1 relay_bist_mode 1 \
+  relay_bist_start 1 relay_cfg_min_score 8 relay_bist_done 4 relay_bist_fail 44}
+set staged 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_spine\.([a-z_]+)\\?\[(\d+)\\?\]} $name -> field index] && [dict exists $per_half $field]} {
+  if {![regexp {^u_spine\.([a-z_]+)\\?\[(\d+)\\?\]} $name -> field index]} {
+    continue
+  }
+  if {[dict exists $per_half $field]} {
     dict set seeds $name [lindex $halves [expr {$index / [dict get $per_half $field]}]]
+    incr staged
+  } elseif {[dict exists $per_relay $field]} {
+    dict set seeds $name [lindex $relays [expr {$index / [dict get $per_relay $field]}]]
+    incr staged
   }
 }
+# 2 x (5 + 8) half and relay registers forward, 8 x (1 + 11) at each back
+expect_count [lrepeat $staged x] 244 "half and relay stage registers"
 
 # synthesis kept the names of registers only, so each other cell follows the majority of the
 # cells it drives, a ring at a time back from the registers, and a cell that drives only ports or
