@@ -216,16 +216,44 @@ run  change                                                 clk WNS (ps)    hold
 6    a dy and mag register a lane, half-stage fences        -62.7           +2.7
 ===  =====================================================  ==============  ===========
 
+Run 8
+-----
+
+Run 7 (see the record of the top's clock tree) had registered the tracker's lane offsets
+and left the ``clk`` group 134.5 ps short from the core reset synchroniser in the control
+to ``u_spine.half_rst_n``, 316 um away between lanes 1 and 2, and the configuration
+registers of ``u_regs`` 81 ps short on the same crossing. Run 8 adds a relay stage for
+each half in the spine, fenced between lanes 2 and 3 and between lanes 4 and 5, for the
+core reset, the configuration and the memory test controls on their way out and the memory
+test results on their way back, so that no path crosses more than one lane pitch of the
+south strip in a cycle. The reset, configuration and memory test each take one more cycle,
+and the bench passes unchanged. Run 8 is ``make top-place`` with the placed lane's views,
+on 6 threads::
+
+    [INFO FLW-0983] own cells 28429, 4402.1 um2, and taps 884.9 um2, 3.16% of the core outside the lanes
+    [INFO FLW-0972] fence spine_relay_0: 233 cells, 45.0 um2 in 108.9 x 29.7 um, 1.4%
+    [INFO FLW-0984] setup at slow: worst -196.5 ps, total -36375.6 ps
+    [INFO FLW-0984] hold at fast: worst 2.1 ps, total 0.0 ps
+    u_tracker.gain[4]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)  886.84  885.92    0.92 (MET)
+
+The ``clk`` group now meets setup, with 0.9 ps to spare at the tracker's gain. The worst
+figure is again the flow's bound of one period on ``scan_en``, into ``u_lane7/scan_en``
+and the spine's scan enables (-196.5 ps, -414.3 ps in run 7), which the sign-off modes
+hold by case analysis (func, bist) or time at 10 ns (shift). The supply check after
+detailed placement took 23 minutes of the run's 45.
+
+===  =====================================================  ==============  ===========
+run  change                                                 clk WNS (ps)    hold (ps)
+===  =====================================================  ==============  ===========
+7    lane offsets registered in the tracker                 -134.5          -54.8
+8    relay stages between the control and the half stages   +0.9            +2.1
+===  =====================================================  ==============  ===========
+
 Open
 ----
 
-The top's own logic is 62.7 ps short of setup in run 6, at the tracker's lane
-parameters. The clock trees, routing and the top's IR drop were not run. The lanes are placed, not routed,
-and their views have an ideal clock. The sign-off configuration names the lane's views
-directly in ``build/tfs_lane``, with a typical Liberty, while ``make lane-views`` writes a
-slow and a fast one into ``build/tfs_lane/views``, and it is left unchanged until those
-exist. The tracker's fence
-was not sized against its own wire delays, and a smaller fence may take some of the
-tracker's 440 ps. The shared macro placement now lifts a macro until its pins meet the M4
-tracks, which stands the lanes 0.81 um higher than in run 4, and the floorplan with it
-still places them legally.
+The clock trees, routing and the top's IR drop of run 8 were not run here; the record of
+the top's clock tree follows them. Run 8 still has the lanes at the x of run 7 and the
+rows up to the lanes' halo. The floorplan now moves each lane by whole sites until its M5
+pins stand on the top's M5 tracks, and cuts one more row at the lanes' south and north
+edges, whose rail had no via stack; both take effect from the next placement.

@@ -715,6 +715,72 @@ module tfs_tb;
     tap_expect_idcode(when);
   endtask
 
+  // instance path of a lane's macro, numbered as its BIST flag
+  function automatic string macro_unit(input int lane, input int macro);
+    if (macro < 8)
+      return $sformatf("u_lane%0d.u_stackbuf.g_bank[%0d].", lane, macro);
+    else if (macro < 10)
+      return $sformatf("u_lane%0d.u_staging.g_bank[%0d].", lane, macro - 8);
+    else
+      return $sformatf("u_lane%0d.u_decimator.u_store.", lane);
+  endfunction
+
+  // one march with bist_mode set and cleared around it, flagging exactly the expected macros
+  task automatic march(input logic [87:0] expected, input string when);
+    logic        done;
+    logic [87:0] failing;
+    realtime     started;
+    realtime     earliest;
+    realtime     latest;
+
+    mbist_control(1'b0, 1'b1);
+    wait_clk(64);
+    expect_idle = 1'b1;
+    mbist_control(1'b1, 1'b1);
+    started = u_tap.updated_at;
+    earliest = started + MARCH_CYCLES * period_ns + 2.0 * TCK_PERIOD;
+    latest = started + BIST_LIMIT * period_ns + 3.0 * TCK_PERIOD;
+    tap_instruction(MBIST_STAT);
+    mbist_done(done);
+    if (done)
+      fail({"memory BIST done at once after its start", when});
+
+    // a poll that starts at a falling tck edge captures two and a half periods later, so the
+    // first poll is timed to capture at the last rising edge before the earliest time
+    @(negedge tck);
+    while ($realtime + 3.5 * TCK_PERIOD <= earliest)
+      @(negedge tck);
+    while (!done && u_tap.captured_at < latest) begin
+      mbist_done(done);
+      if (done && u_tap.captured_at <= earliest)
+        fail($sformatf("memory BIST done at a capture %0.0f cycles after its start, before %0d accesses can have run%s",
+                       (u_tap.captured_at - started) / period_ns, MARCH_CYCLES, when));
+    end
+    if (!done) begin
+      fail($sformatf("memory BIST not done %0.0f cycles after its start%s", (u_tap.captured_at - started) / period_ns, when));
+    end else begin
+      $display("memory BIST done at a capture %0.0f cycles after its start%s", (u_tap.captured_at - started) / period_ns, when);
+      mbist_status(done, failing);
+      for (int flag = 0; flag < 88; flag++)
+        if (failing[flag] && !expected[flag])
+          fail($sformatf("memory BIST fails lane %0d macro %0d%s", flag / 11, flag % 11, when));
+        else if (!failing[flag] && expected[flag])
+          fail($sformatf("memory BIST passes lane %0d macro %0d%s", flag / 11, flag % 11, when));
+    end
+    mbist_control(1'b0, 1'b1);
+    tap_instruction(MBIST_STAT);
+    mbist_done(done);
+    if (!done)
+      fail({"memory BIST done did not hold after bist_start fell", when});
+    expect_idle = 1'b0;
+    mbist_control(1'b0, 1'b0);
+    wait_lanes_ready({"bist_mode cleared", when});
+    tap_instruction(MBIST_STAT);
+    mbist_done(done);
+    if (done)
+      fail({"memory BIST done held after bist_mode cleared", when});
+  endtask
+
   // start of every run
   task automatic startup(input logic sources_now, input logic core_first);
     fork
@@ -1044,9 +1110,7 @@ module tfs_tb;
     logic [3:0]   others [4];
     logic         done;
     logic [87:0]  failing;
-    realtime      started;
-    realtime      earliest;
-    realtime      latest;
+    logic [87:0]  faulty;
 
     startup(1'b0, 1'b0);
 
@@ -1089,50 +1153,18 @@ module tfs_tb;
     mbist_status(done, failing);
     if (done || failing != '0)
       fail("memory BIST flags set before any start");
-    mbist_control(1'b0, 1'b1);
-    wait_clk(64);
-    expect_idle = 1'b1;
-    mbist_control(1'b1, 1'b1);
-    started = u_tap.updated_at;
-    earliest = started + MARCH_CYCLES * period_ns + 2.0 * TCK_PERIOD;
-    latest = started + BIST_LIMIT * period_ns + 3.0 * TCK_PERIOD;
-    tap_instruction(MBIST_STAT);
-    mbist_done(done);
-    if (done)
-      fail("memory BIST done at once after its start");
+    march('0, "");
 
-    // a poll that starts at a falling tck edge captures two and a half periods later, so the
-    // first poll is timed to capture at the last rising edge before the earliest time
-    @(negedge tck);
-    while ($realtime + 3.5 * TCK_PERIOD <= earliest)
-      @(negedge tck);
-    while (!done && u_tap.captured_at < latest) begin
-      mbist_done(done);
-      if (done && u_tap.captured_at <= earliest)
-        fail($sformatf("memory BIST done at a capture %0.0f cycles after its start, before %0d accesses can have run",
-                       (u_tap.captured_at - started) / period_ns, MARCH_CYCLES));
-    end
-    if (!done) begin
-      fail($sformatf("memory BIST not done %0.0f cycles after its start", (u_tap.captured_at - started) / period_ns));
-    end else begin
-      $display("memory BIST done at a capture %0.0f cycles after its start", (u_tap.captured_at - started) / period_ns);
-      mbist_status(done, failing);
-      for (int flag = 0; flag < 88; flag++)
-        if (failing[flag])
-          fail($sformatf("memory BIST fails lane %0d macro %0d", flag / 11, flag % 11));
-    end
-    mbist_control(1'b0, 1'b1);
-    tap_instruction(MBIST_STAT);
-    mbist_done(done);
-    if (!done)
-      fail("memory BIST done did not hold after bist_start fell");
-    expect_idle = 1'b0;
-    mbist_control(1'b0, 1'b0);
-    wait_lanes_ready("bist_mode cleared");
-    tap_instruction(MBIST_STAT);
-    mbist_done(done);
-    if (done)
-      fail("memory BIST done held after bist_mode cleared");
+    // coupling faults that only a descending element finds
+    memory_faults::plant(macro_unit(7, 4), 100, 50);
+    memory_faults::plant(macro_unit(0, 10), 121, 6);
+    faulty = '0;
+    faulty[11 * 7 + 4] = 1'b1;
+    faulty[11 * 0 + 10] = 1'b1;
+    march(faulty, " with coupling faults in lane 7 macro 4 and lane 0 macro 10");
+    if (memory_faults::planted != 2)
+      fail($sformatf("%0d macro models took a coupling fault, not 2", memory_faults::planted));
+    memory_faults::clear();
 
     // trst_n stops a running BIST
     mbist_control(1'b0, 1'b1);

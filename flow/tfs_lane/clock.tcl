@@ -21,9 +21,10 @@ report_corner_slack "clock tree"
 # the port's path to its enable instead.
 delay_pin u_stackbuf.u_skid_gate.u_icg CLK HB4xp67_ASAP7_75t_L 4 \
   u_stackbuf.u_skid_gate.u_icg_clock_delay
-# the ingress registers led the mean by 68 ps at SS (route 5), their gate being fed off a shallow
-# branch, so the gate's clock pin gets one delay cell
-delay_pin u_ingress.u_port_gate.u_icg CLK HB4xp67_ASAP7_75t_L 1 u_ingress.u_port_gate.u_icg_clock_delay
+# The ingress registers behind the port gate spread over 48 ps and led the window, and one HB4
+# cell on the gate's clock pin put them at +1 to +49 ps from the mean at SS (cts 6), so the gate
+# gets the smaller HB1 cell, about half of that delay, to centre them.
+delay_pin u_ingress.u_port_gate.u_icg CLK HB1xp67_ASAP7_75t_L 1 u_ingress.u_port_gate.u_icg_clock_delay
 # Behind its four delay cells the skid gate's enable met hold by only 4 ps at FF, and hold repair
 # leaves it, since the port's net also feeds the output gate's enable, which has little setup
 # slack. The skid gate's enable gets a delay cell of its own.

@@ -35,7 +35,9 @@ export ADDITIONAL_LEFS = $(TOP_LANE_VIEWS)/tfs_lane.lef
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/tfs_top/floorplan.tcl
 export HALO_UM = 1.08
 export MACRO_ROWS_HALO_X = $(HALO_UM)
-export MACRO_ROWS_HALO_Y = $(HALO_UM)
+# the grid keeps its via stacks out of the lanes' halo, so the rail on the halo's edge had none and
+# its row's cells were fed along M1 and M2 alone (12.7% VSS drop at place 7); that row goes too
+export MACRO_ROWS_HALO_Y = 1.35
 export PDN_TCL = $(PROJECT_DIR)/flow/tfs_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/lib/supply_check.tcl
 export MIN_ROUTING_LAYER = M2

@@ -10,8 +10,22 @@ set pitch [expr {$lane_width + 10.0}]
 set row_width [expr {7 * $pitch + $lane_width}]
 set west [expr {([core_width] - $row_width) / 2.0}]
 set south_strip 30.0
+# Each lane moves east by whole sites until its M5 pins stand on the top's M5 tracks. Off the
+# tracks, five lanes' bist_done pins had no access point in the top's router (DRT-0073).
+set block [ord::get_db_block]
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_offset [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_offset}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_x_dbu [[$block getCoreArea] xMin]
+set lane_pin [[[[$block findInst [lindex $lanes 0]] getMaster] findMTerm bist_done] getBBox]
+set pin_x [expr {([$lane_pin xMin] + [$lane_pin xMax]) / 2}]
 foreach name $lanes index {0 1 2 3 4 5 6 7} {
-  place_on_grid $name [expr {$west + $index * $pitch}] $south_strip R0
+  set sites [expr {round([ord::microns_to_dbu [expr {$west + $index * $pitch}]] / double($site_width))}]
+  while {($core_x_dbu + $sites * $site_width + $pin_x - $m5_offset) % $m5_pitch} {
+    incr sites
+  }
+  place_on_grid $name [ord::dbu_to_microns [expr {$sites * $site_width}]] $south_strip R0
 }
 
 check_macros $::env(HALO_UM)
@@ -123,8 +137,9 @@ foreach half {0 1} west {2 4} east {3 5} {
 }
 set per_half {half_rst_n 1 half_cfg_valid 1 half_cfg_resample 1 half_bist_mode 1 half_bist_start 1 \
   half_cfg_min_score 8 half_bist_done 4 half_bist_fail 44}
+# the relay's memory test result registers drive the spine's outputs and take their names
 set per_relay {relay_rst_n 1 relay_cfg_valid 1 relay_cfg_resample 1 relay_bist_mode 1 \
-  relay_bist_start 1 relay_cfg_min_score 8 relay_bist_done 4 relay_bist_fail 44}
+  relay_bist_start 1 relay_cfg_min_score 8 bist_done 4 bist_fail 44}
 set staged 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,3 +1,6 @@
+// the path is relative to the project root, from which every simulation of the models is built
+`include "tb/models/memory_faults.svh"
+
 module fakeregfile_128x64 (
   wclk,
   wen_in,
@@ -23,10 +26,29 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
   integer    i;
 
+  // coupling fault
+  integer    fault_version = 0;
+  integer    fault;
+  reg        coupled = 1'b0;
+  integer    aggressor;
+  integer    victim;
+
   // write port
   always @(posedge wclk) begin
+    if (fault_version != memory_faults::version) begin
+      fault_version = memory_faults::version;
+      fault = memory_faults::find($sformatf("%m"));
+      coupled = fault >= 0;
+      if (coupled) begin
+        aggressor = memory_faults::aggressors[fault];
+        victim = memory_faults::victims[fault];
+      end
+    end
+
     if (wen_in === 1'b1 && ^waddr_in !== 1'bx) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (coupled && waddr_in == aggressor)
+        mem[victim] <= mem[victim] | (wdata_in & wmask_in);
     end else if (wen_in !== 1'b0) begin
       for (i = 0; i < 128; i = i + 1)
         mem[i] <= {64{1'bx}};
