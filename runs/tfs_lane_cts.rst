@@ -120,6 +120,45 @@ the egress delay cells, and the macros' clock pins from 404 ps (staging banks) t
 registers' scan inputs (TNS -954 ps), for global routing's repair and the repair round
 to close.
 
+Runs 6 and 7
+------------
+
+The repair round on route 5 (see the record of the lane's repair round) showed what the
+tree stage should do, and runs 6 and 7 do it before routing, on placement run 5, which
+repeats placement run 4 from a new synthesis (51,537 cells, 22,842 um2, 53.0%, setup
+met). ``flow/tfs_lane/clock_wires.tcl`` gives the 12 macro clock gates ``ICGx2`` before the
+tree. ``flow/tfs_lane/clock.tcl`` keeps the skid gate's four delay cells, takes none on
+the output gate, gives the skid gate's enable a delay cell of its own and the ingress
+port gate one on its clock pin, reads the constraints again so that the port budgets
+follow the changed tree, and reports the port registers' spread before and after repair.
+Run 6 put an ``HB4xp67`` on the port gate, run 7 the smaller ``HB1xp67``.
+
+Both runs came to the same figures in the stage's own session::
+
+    [INFO FLW-0960] 12 macro clock gates at ICGx2
+    [INFO FLW-0962] clk registers at slow: mean arrival 437.2 ps over 11228 clock pins
+    [INFO FLW-0967] clock tree repaired: 302 port registers at slow, from -47.4 ps (u_stackbuf.g_bank[2].hold_word[10]$_DFF_P_) to +49.1 ps (u_ingress.port_data[32]$_DFF_P_)
+    [INFO FLW-0961] clock tree repaired: setup at slow, worst -31.9 ps, total -256.7 ps
+    [INFO FLW-0961] clock tree repaired: hold at fast, worst 14.2 ps, total 0.0 ps
+
+A separate session on the written database of run 7, with the constraints read after
+the clock wire setting, put the ingress port registers at +9.9 to +11.2 ps and the
+output registers (``stk_tdata``) at +30.8 to +34.3 ps from the mean, and the port
+registers as a whole at -47.2 ps (four ``hold_word`` registers of the plane banks) to
++46.8 ps (``bist_fail``). The stage's own report of +49.1 ps at ``port_data[32]`` does not
+agree with that session, and the cause was not found. The 134 ps of route 5 at
+``stk_tdata`` is gone either way, and both ends stand within a few ps of the 47 ps
+window, which sign-off judges on the routed lane.
+
+Setup repair stopped at -24.5 ps on the output gate's enable, from ``stk_tready``
+through four gates, with the gate clocked 100 ps before the mean::
+
+    u_stackbuf.u_out_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1170.22 1194.8  -24.6 (VIOLATED)
+
+Hold repair then added 1,349 buffers and left +14.2 ps at FF, and setup at -31.9 ps.
+Global routing of run 7 came to -19.5 ps of setup with no overflow, and detailed routing
+was started from it.
+
 Open
 ----
 

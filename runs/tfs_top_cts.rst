@@ -156,3 +156,161 @@ which all found access. Why this one has none, whether an M5 strap of the lane o
 abstract's blockage stands beside it, was not examined. The lane's pin placement has to
 leave it an M5 track clear of the lane's straps before the top can be routed. The stages after global
 routing were not run.
+
+Built trunk, runs 8 to 10
+-------------------------
+
+Runs 8, 9 and 10 below are trunk runs 1, 2 and 3. The built trunk replaces the stock tree of ``tfs_top`` from placement run 8 (copied into ``build/topclk``, ``build/topclk2`` and ``build/topclk3``). Every run was ``make top-cts TOP_DIR=build/topclkN TOP_THREADS=6
+TOP_LANE_VIEWS=/work/main/build/toplane`` (run 2 with 5 threads). Slack is at placement
+parasitics from the flow's SDC, as the flow reports it (FLW-0961).
+
+Trunk
+-----
+
+``flow/tfs_top/clock_wires.tcl`` builds the trunk before the tree:
+
+- A root buffer under the clk pin (650.0, 394.9 um) and a binary tree over the eight lanes' clock
+  pins, one row of repeaters a level (y 394.9, 382.9, 370.9, leaves at 358.9 um), BUFx12 at most
+  80 um apart. Every segment is 79 um (half the lane pitch), so every leaf is 8 stages and 553 um
+  of run (plus 36 um of jogs) from the root.
+- At each leaf, a BUFx12 beside the lane's clock pin (the lane's tap), the north band's taps, and a
+  drop to the south strip: 84 um west to the channel west of the lane (lane 0 along the core
+  edge), then 343 um down the channel in four stages to a junction at y 16 um. All eight drops are
+  the same.
+- Taps follow the placement fences, which the script records before it lifts them: one a spine
+  stage (north and south), one each for the half and relay stages and the control, the tracker's
+  1,495 registers in two taps split by x, and the clock gates of the tracker and the control in
+  a tap of their own. Each tap driver stands at its sinks' centre and is fed from the nearest
+  leaf or junction (a spine south stage from its own lane's junction). The relay, half and
+  control taps come off the junctions of lanes 3, 5, 2, 6 and 4, whose channels they sit under.
+- ``CTS_ARGS`` is set to ``-clk_nets`` with the 25 tap nets, the 46 clock gates' outputs (44 on clk, 2 on pclk) and
+  the pclk and tck roots, so the tree builder builds only the local subtrees (FLW-0976: 73 roots).
+
+``flow/tfs_top/clock.tcl`` then balances with delay cells in front of each lane buffer, each
+register tap driver and each clock gate's clock pin (HB4xp67, about 61/33 ps at SS/FF, and HB1xp67,
+19/10 ps), chosen for the least worst error over both corners. Pass 1 aims at the latest group at
+SS; after legalisation pass 2 aims at the lanes' mean. The SDC is read again, then setup and hold
+repair run as before. The reports (FLW-0962/0963/0966 and a new FLW-0985 for the register spread)
+come before and after repair.
+
+The lanes' insertion in these views
+-----------------------------------
+
+The views in ``build/toplane`` are written from the placed lane with an ideal clock. Their clk
+pin has ``min_clock_tree_path`` 0 and ``max_clock_tree_path`` 3,407.6 ps (SS, 1,626.6 at FF), a
+pin capacitance of 778.9 fF (the unbuffered clock net), and arcs that count from the pin (setup
+29 to 43 ps, clock to output 175 to 327 ps). The midpoint rule of ``lane_insertion`` would give
+1,704 ps. ``lane_insertion`` now returns 0 for a view whose minimum arc is 0, so that the
+balance and FLW-0966 agree with what the timer sees. With the routed lane's views (about 483/275
+ps) the same scripts balance the top's registers to that insertion without change. 
+
+The 779 fF pin load also makes the lanes' arrival more wire-like than the delay cells (SS/FF
+about 1.4 at the lane pin against 1.8 for HB4), so the lanes and the top's registers can be
+matched at one corner only. The error is split between the corners.
+
+Runs
+----
+
+===  ================================================  ============  ============  =========================
+run  change                                            setup (ps)    hold (ps)     lanes minus top SS / FF
+===  ================================================  ============  ============  =========================
+1    trunk, taps, delay cells, lane buffer BUFx24      -170.0        -70.1         -46.2..-31.7 / +33.8..+42.3
+2    lane buffer BUFx12 (stopped after the balance)    -196.1 (pre)  -90.6 (pre)   -38.8..-13.2 / +18.4..+31.7
+3    lanes trimmed to their mean in pass 2             -169.6        -43.3         -30.3..-13.3 / +22.3..+31.8
+===  ================================================  ============  ============  =========================
+
+Run 1 (``build/topclk``, 13 minutes)::
+
+    [INFO FLW-0973] 2702 clk sinks, 0 outside every fence
+    [INFO FLW-0976] 73 clock roots for the tree builder
+    [INFO FLW-0980] pass 1: 290 delay cells changed in 75 groups
+    [INFO FLW-0980] pass 2: 130 delay cells changed in 75 groups
+    [INFO FLW-0966] slow: top registers 847.9 ps, lane insertion 0.0 ps, lane registers minus top registers -46.5 to -31.7 ps
+    [INFO FLW-0966] fast: top registers 517.5 ps, lane insertion 0.0 ps, lane registers minus top registers 33.7 to 42.3 ps
+    [INFO FLW-0985] clock tree: clk registers at slow from -30.6 ps (u_spine.stage_bist_done[5]$_SDFF_PN0_) to +21.0 ps (u_tracker.g_lane[2].g_entry[3].stored[0]$_DFF_P_)
+    [INFO FLW-0985] clock tree: clk registers at fast from -12.5 ps (u_tracker.fit_x[0][12]$_DFF_P_) to +25.3 ps (u_spine.relay_bist_start[0]$_SDFF_PN0_)
+    [INFO FLW-0961] clock tree: setup at slow, worst -196.1 ps, total -45202.9 ps
+    [INFO FLW-0961] clock tree: hold at fast, worst -91.6 ps, total -78488.3 ps
+    [INFO RSZ-0032] Inserted 4114 hold buffers.
+    [INFO FLW-0961] clock tree repaired: setup at slow, worst -170.0 ps, total -10991.4 ps
+    [INFO FLW-0961] clock tree repaired: hold at fast, worst -70.1 ps, total -2057.9 ps
+
+The tree is 158 HB4 and 132 HB1 cells, 98 placed trunk, drop, lane and tap buffers and the tree
+builder's subtrees. pclk and tck came out as before (183.5/103.1 ps and 149.9/85.6 ps at SS/FF).
+
+After repair (a 1-thread timing session on run 1's ``4_cts.odb``), the worst setup endpoints are
+the flow's one-period bound on ``scan_en`` into the lanes (``u_lane7/scan_en`` -170.0 ps,
+``u_lane0`` -166.9, ``u_lane6`` -128.5) and into the spine's scan enables
+(``u_spine.rpt_valid[7]`` SE -145.8 ps), which ``-ignore_clock_latency`` keeps apart from the
+tree. The ``clk`` group is -56.3 ps at ``u_tracker.delta_y[17]`` and -54.6 to -47.0 ps at the
+lanes' ``stk_tready`` inputs. The worst hold is at the lanes' ``scan_in`` (-74.7 ps at
+``u_lane2/scan_in[3]``), from ports timed against the top's mean arrival into lanes clocked
+about 40 ps later at FF. Both port groups follow the lane and top mismatch.
+
+Run 2 changed the lane buffer to BUFx12, which adds more delay at SS than at FF on the 779 fF pin,
+and narrowed the corner mismatch. It was stopped after the balance, since the lanes differed among
+themselves by up to 26 ps (pass 2 left them as pass 1 had set them). Run 3 trims the lanes too,
+and is the committed state of both scripts (``build/topclk3``, 14.5 minutes)::
+
+    [INFO FLW-0980] pass 1: 328 delay cells changed in 75 groups
+    [INFO FLW-0980] pass 2: 82 delay cells changed in 75 groups
+    [INFO FLW-0962] clk registers at slow: mean arrival 914.3 ps over 4325 clock pins
+    [INFO FLW-0962] clk registers at fast: mean arrival 553.9 ps over 4325 clock pins
+    [INFO FLW-0963] u_lane3/clk: slow 884.8 ps, fast 576.6 ps
+    [INFO FLW-0963] u_lane4/clk: slow 901.9 ps, fast 586.1 ps
+    [INFO FLW-0966] slow: top registers 914.3 ps, lane insertion 0.0 ps, lane registers minus top registers -29.5 to -12.5 ps
+    [INFO FLW-0966] fast: top registers 553.9 ps, lane insertion 0.0 ps, lane registers minus top registers 22.7 to 32.2 ps
+    [INFO FLW-0985] clock tree: clk registers at slow from -28.1 ps (u_regs.event_level[5]$_SDFFE_PN0P_) to +25.7 ps (u_tracker.g_lane[2].g_entry[1].stored[19]$_DFF_P_)
+    [INFO FLW-0985] clock tree: clk registers at fast from -11.6 ps (u_spine.rpt_score[51]$_DFF_P_) to +29.5 ps (u_spine.half_cfg_min_score[0]$_DFF_P_)
+    [INFO FLW-0961] clock tree: setup at slow, worst -196.1 ps, total -47062.2 ps
+    [INFO FLW-0961] clock tree: hold at fast, worst -89.9 ps, total -87204.5 ps
+    [INFO RSZ-0032] Inserted 4140 hold buffers.
+    [INFO FLW-0966] slow: top registers 915.1 ps, lane insertion 0.0 ps, lane registers minus top registers -30.3 to -13.3 ps
+    [INFO FLW-0966] fast: top registers 554.3 ps, lane insertion 0.0 ps, lane registers minus top registers 22.3 to 31.8 ps
+    [INFO FLW-0985] clock tree repaired: clk registers at slow from -28.9 ps (u_regs.event_level[5]$_SDFFE_PN0P_) to +33.8 ps (u_tracker.g_lane[2].g_entry[1].stored[19]$_DFF_P_)
+    [INFO FLW-0985] clock tree repaired: clk registers at fast from -12.0 ps (u_spine.rpt_score[51]$_DFF_P_) to +29.1 ps (u_spine.half_cfg_min_score[0]$_DFF_P_)
+    [INFO FLW-0961] clock tree repaired: setup at slow, worst -169.6 ps, total -10520.4 ps
+    [INFO FLW-0961] clock tree repaired: hold at fast, worst -43.3 ps, total -799.4 ps
+
+Run 3 has 226 HB4 and 136 HB1 cells in the tree. The worst setup is again the ``scan_en`` bound
+at ``u_lane7/scan_en``. The ``clk`` group is -80.7 ps at ``u_tracker.entry_count[0][11]`` and
+-75.3 ps at the fit gate's enable (``u_tracker.u_fit_gate.u_icg/ENA``), whose clock pin now
+carries the gate's delay cells and so checks the enable earlier; run 1 had -56.3 ps there.
+The worst hold is -40.8 ps at ``u_lane4/scan_in[1]``, the same port paths as in run 1, 34 ps
+better with the smaller FF mismatch.
+
+Before and after
+----------------
+
+==========================================  ================  ===============
+figure                                      stock, run 7      trunk, run 3
+==========================================  ================  ===============
+top registers' mean at SS / FF (ps)         1,132.9 / 739.3   915.1 / 554.3
+top registers' spread at SS (ps)            about 330 above   -28.9 to +33.8
+lanes minus top registers at SS (ps)        -0.6 to +52.7     -30.3 to -13.3
+lanes minus top registers at FF (ps)        -78.4 to -50.3    +22.3 to +31.8
+setup after repair, worst / total (ps)      -395.1 / -55,449  -169.6 / -10,520
+hold after repair, worst (ps)               -242.9            -43.3
+==========================================  ================  ===============
+
+Run 7 was timed with the routed lane's views (insertion 483.4/275.4 ps), the trunk runs with the
+placed lane's views (insertion 0), so the lane columns compare the balance and not the same
+lanes.
+
+Open and unchecked
+------------------
+
+- Setup and hold do not meet -20 ps. The worst setup is the flow's ``scan_en`` bound, a placement
+  and constraint matter, not the tree. The clk group (-80.7 ps in the tracker and at the fit
+  gate's enable) and the worst hold (lane ``scan_in`` ports) were not worked on further. Delaying
+  a gate's clock pin costs its enable path, so gates with tight enables may want their delay
+  moved behind the gate, onto the gated net's root.
+- Lanes and top registers miss 30 ps by 0.3 ps at SS (-30.3 to -13.3 ps) and by 1.8 ps at FF
+  (+22.3 to +31.8 ps), from the corner split above. Top register spread (62.7 ps at SS, 41.1 ps
+  at FF) is under 100 ps.
+- The lane views should be those of the routed lane before the tree is judged. With them the
+  clock pin is light and the insertion is about 1.8 times faster at FF, close to the delay cells.
+- The clock-pin slew at the lanes (779 fF on one BUFx12) breaks any slew limit with these views;
+  it was not checked, nor were global routing and sign-off.
+- A scratch placement and a cut-down tree stage served to debug the scripts only; no figure
+  here comes from them.
