@@ -41,6 +41,7 @@ place 5   placement         -381.8    n/a         n/a        --        --     n/
 place 6   placement         -62.7     n/a         +2.7       --        --     n/a          Top level through detailed placement
 place 7   placement         -414.3    -23,923     -54.8      --        --     5,276        Top level clock tree
 place 8   placement         -196.5    -36,376     +2.1       --        --     5,287        Top level through detailed placement
+place 9   placement         -303.8    -31,328     +3.1       --        --     5,271        Top level through detailed placement
 cts 2     tree              -1,394.8  -516,978    -452.4     --        --     n/a          Top level clock tree
 cts 6     tree              -1,285.5  -395,290    -364.4     --        --     n/a          Top level clock tree
 cts 7     tree              -395.1    -55,449     -242.9     --        --     5,468        Top level clock tree

@@ -242,18 +242,29 @@ and the spine's scan enables (-196.5 ps, -414.3 ps in run 7), which the sign-off
 hold by case analysis (func, bist) or time at 10 ns (shift). The supply check after
 detailed placement took 23 minutes of the run's 45.
 
+Run 9 is run 8 with the lanes moved onto the top's M5 tracks (0.0 to 0.5 um east, channels
+9.72 to 10.15 um) and one more row cut at the lanes' south and north edges::
+
+    [INFO FLW-0983] own cells 28353, 4386.8 um2, and taps 884.4 um2, 3.15% of the core outside the lanes
+    [INFO FLW-0984] setup at slow: worst -303.8 ps, total -31327.6 ps
+    [INFO FLW-0984] hold at fast: worst 3.1 ps, total 0.0 ps
+    u_regs.cfg_min_score[1]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)  890.72  932.22  -41.50 (VIOLATED)
+
+The ``clk`` group is 41.5 ps short at the configuration registers, within the target of
+-47 ps, and the worst figure is again the ``scan_en`` bound, now at
+``u_spine.lane_bist_start[7]``.
+
 ===  =====================================================  ==============  ===========
 run  change                                                 clk WNS (ps)    hold (ps)
 ===  =====================================================  ==============  ===========
 7    lane offsets registered in the tracker                 -134.5          -54.8
 8    relay stages between the control and the half stages   +0.9            +2.1
+9    lanes on the M5 tracks, one more row cut at the lanes  -41.5           +3.1
 ===  =====================================================  ==============  ===========
 
 Open
 ----
 
-The clock trees, routing and the top's IR drop of run 8 were not run here; the record of
-the top's clock tree follows them. Run 8 still has the lanes at the x of run 7 and the
-rows up to the lanes' halo. The floorplan now moves each lane by whole sites until its M5
-pins stand on the top's M5 tracks, and cuts one more row at the lanes' south and north
-edges, whose rail had no via stack; both take effect from the next placement.
+The record of the top's clock tree follows runs 8 and 9. The placement's clk figure
+moves by about 40 ps between runs that differ only by half a micron in the lanes' x, so
+the margin of run 9 to the target is small.

@@ -32,7 +32,7 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | lane timing at sign-off | slack at least 0 in every mode and corner | setup +4.1 ps, hold -4.6 ps at FF (3 endpoints) | `signoff run signoff/tfs_lane.toml` on route 5, `runs/tfs_lane_route.rst` |
 | lane port registers' clock arrival | within 47 ps of their mean | 134 ps at SS | the same run |
 | lane clock slew at SS | at most 0.32 ns | 0.387 ns at the plane banks' clock gates | the same run |
-| top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group), with relay stages between the control and the spine's half stages | top place 8, `runs/tfs_top_place.rst`, commit 4889e4c |
+| top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
 | top after its clock tree | slack at least 0 | setup -395 ps, hold -243 ps | top cts 7, `runs/tfs_top_cts.rst`, commit 34c8251 |
 | channels between partitions | at most 12 um | 9.99 and 10.04 um | top place 6, `runs/tfs_top_place.rst` |
 | SLVT share of cells | at most 28% | lane 7.6%, top 8.8% | `make metrics` on lane route 5 and top place 7 |
