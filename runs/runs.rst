@@ -45,4 +45,6 @@ place 9   placement         -303.8    -31,328     +3.1       --        --     5,
 cts 2     tree              -1,394.8  -516,978    -452.4     --        --     n/a          Top level clock tree
 cts 6     tree              -1,285.5  -395,290    -364.4     --        --     n/a          Top level clock tree
 cts 7     tree              -395.1    -55,449     -242.9     --        --     5,468        Top level clock tree
+cts 10    tree (trunk)      -169.6    -10,520     -43.3      --        --     n/a          Top level clock tree
+cts 11    tree (trunk)      -55.7     -2,051      -48.0      --        --     n/a          Top level clock tree
 ========  ================  ========  ==========  =========  ========  =====  ===========  ===========================

@@ -314,3 +314,24 @@ Open and unchecked
   it was not checked, nor were global routing and sign-off.
 - A scratch placement and a cut-down tree stage served to debug the scripts only; no figure
   here comes from them.
+
+Run 11
+------
+
+Run 11 is the trunk of run 10 on placement run 9, with the flow's bound on ``scan_en`` and
+``test_mode`` at two periods. In run 10 that bound of one period was the worst setup
+figure (-169.6 ps, and -273.8 ps with 1,400 repair iterations in a first try on run 9,
+which was stopped), since those trees cross the die to every lane's pin. The enable
+changes only between tests, with several slow cycles before a capture, and sign-off times
+it in the shift mode at 10 ns. ``make top-cts TOP_THREADS=6`` with the placed lane's views::
+
+    [INFO FLW-0966] slow: top registers 909.6 ps, lane insertion 0.0 ps, lane registers minus top registers -40.6 to -9.1 ps
+    [INFO FLW-0966] fast: top registers 551.3 ps, lane insertion 0.0 ps, lane registers minus top registers 14.6 to 33.4 ps
+    [INFO FLW-0985] clock tree repaired: clk registers at slow from -31.7 ps (u_spine.stage_bist_done[5]$_SDFF_PN0_) to +27.9 ps (u_tracker.g_lane[3].g_entry[2].stored[0]$_DFF_P_)
+    [INFO RSZ-0032] Inserted 4104 hold buffers.
+    [INFO FLW-0961] clock tree repaired: setup at slow, worst -55.7 ps, total -2050.7 ps
+    [INFO FLW-0961] clock tree repaired: hold at fast, worst -48.0 ps, total -768.5 ps
+
+The tree stage took 14 minutes, 8 of them in setup repair. The lanes are still timed by the
+placed lane's views, whose clock arcs count from the pin, so the lane columns are not yet
+those of the routed lane.
