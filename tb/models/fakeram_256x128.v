@@ -26,6 +26,10 @@ module fakeram_256x128 (
   reg         coupled = 1'b0;
   integer     aggressor;
   integer     victim;
+  integer     attached;
+
+  initial
+    attached = memory_faults::attach($sformatf("%m"));
 
   // the liberty view defines a full-word write and no write-through, and the
   // output holds only until the next clock edge

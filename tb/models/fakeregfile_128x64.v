@@ -32,6 +32,10 @@ module fakeregfile_128x64 (
   reg        coupled = 1'b0;
   integer    aggressor;
   integer    victim;
+  integer     attached;
+
+  initial
+    attached = memory_faults::attach($sformatf("%m"));
 
   // write port
   always @(posedge wclk) begin

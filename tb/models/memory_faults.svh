@@ -42,14 +42,42 @@ package memory_faults;
     return result;
   endfunction
 
+  function automatic bit contains(input string text, input string part);
+    for (int n = 0; n + part.len() <= text.len(); n++)
+      if (text.substr(n, n + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // each model that can take a fault names itself at time 0, since a netlist simulation may
+  // bring macro models of its own, which take none
+  localparam int MODELS = 128;
+
+  string present [MODELS];
+  int    models = 0;
+
+  // returns the model's number, since Icarus calls no package task or void function as a statement
+  function automatic int attach(input string path);
+    if (models < MODELS)
+      present[models] = plain_path(path);
+    models++;
+    return models - 1;
+  endfunction
+
+  function automatic bit has(input string unit);
+    for (int k = 0; k < models && k < MODELS; k++)
+      if (contains(present[k], unit))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // a model looks up its own instance path, which must contain the unit name, and gets the
   // fault's index, or -1 (Icarus takes no output arguments of a function)
   function automatic int find(input string path);
     string plain;
     plain = plain_path(path);
     for (int k = 0; k < count; k++)
-      for (int n = 0; n + units[k].len() <= plain.len(); n++)
-        if (plain.substr(n, n + units[k].len() - 1) == units[k]) begin
+        if (contains(plain, units[k])) begin
           planted++;
           $display("coupling fault in %s: a 1 written to word %0d also sets word %0d", plain,
             aggressors[k], victims[k]);
