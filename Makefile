@@ -42,14 +42,12 @@ coverage:
 xprop:
 	tests/xprop/run.sh build/xprop
 
-# every level from the checkout to GDS, the sign-off runs and the project's own checks. The lane's
-# repair round reads the parasitics that sign-off extracts from the routed lane.
+# every level from the checkout to GDS, the sign-off runs and the project's own checks. The lane
+# met sign-off from its routed database (route 6), so the repair round (make lane-eco) stands
+# apart and the views come from the routed lane.
 signoff:
 	$(MAKE) lane-place lane-cts lane-grt lane-route lane-final
-	signoff run signoff/tfs_lane.toml -j $(SIGNOFF_THREADS) -D final=build/tfs_lane --only parasitics \
-	  --out build/signoff/lane-routed
-	$(MAKE) lane-eco LANE_PARASITICS=$(CURDIR)/build/signoff/lane-routed/parasitics
-	$(MAKE) lane-views
+	$(MAKE) lane-views LANE_FINAL=$(CURDIR)/build/tfs_lane
 	$(MAKE) top-place top-cts top-grt top-route top-final TOP_LANE_VIEWS=$(CURDIR)/build/tfs_lane/views
 	signoff run signoff/tfs_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfs_lane
 	signoff run signoff/tfs_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfs_top

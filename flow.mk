@@ -16,7 +16,7 @@ LANE_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tfs_lane/config.mk WORK_HOM
 	RESULTS_DIR=$(LANE_ECO_DIR) LOG_DIR=$(LANE_ECO_DIR)/logs REPORTS_DIR=$(LANE_ECO_DIR)/reports \
 	OBJECTS_DIR=$(LANE_DIR)/objects
 LANE_PARASITICS ?= $(CURDIR)/build/signoff/lane_r5/parasitics
-LANE_FINAL ?= $(LANE_ECO_DIR)
+LANE_FINAL ?= $(LANE_DIR)
 LANE_VIEWS ?= $(LANE_DIR)/views
 TOP_THREADS ?= 6
 TOPLANE_DIR ?= $(CURDIR)/build/toplane

@@ -61,12 +61,29 @@ TAP not reset (trst_n without a falling edge)  IDCODE read ``adb0c9a0``
 loop limit set to 15                           16 cycles above the limit
 =============================================  ==================================================
 
+Lane route 6 and top place 9
+----------------------------
+
+``make scan-sim bist-sim tap-sim drift-loop GATE_THREADS=2`` ran again on the netlist of
+lane route 6 and on the top's netlist written from placement run 9. The netlist
+simulations needed a model of ``ICGx2``, which the lane's tree stage now uses for the
+macro clock gates::
+
+    PASS scan-sim lane: 4 chains, 11228 flip-flops, every bit out after its chain's length
+    PASS scan-sim top: 34 chains, 94391 flip-flops, every bit out after its chain's length
+    PASS bist-sim lane: done in 2565 core cycles, fail flags 200 as planted
+    PASS bist-sim top: done in 2565 core cycles, fail flags 0000010000000000000000 as planted
+    PASS tap-sim: IDCODE, BYPASS and trst_n with tck stopped, tdo moving only on falling tck
+    PASS drift-loop gate: 16 cycles at most over 24 fits, limit 32
+
+The top has no routed netlist yet, so its figures are those of the placed top.
+
 Limits
 ------
 
 The simulations have no delays, so they show connectivity and function and not
-timing. The stuck-at fault is on a whole bit column of one macro; coupling faults
-are not planted. A two-state simulator cannot show an X directly, and Icarus stopped
+timing. The stuck-at fault is on a whole bit column of one macro. Coupling faults
+are planted by the bench on the RTL, not here. A two-state simulator cannot show an X directly, and Icarus stopped
 with a segmentation fault on the lane netlist, so an unknown shows only as a bit
 that differs from the pattern under random initial values. The drift loop is
 measured with stand-ins for the lanes, so it covers the top's path from the lanes'

@@ -25,6 +25,10 @@ tfs_lane  cts 5    tree          +5.2      0           -58.6      n/a       n/a 
 tfs_lane  route 5  GDS           +4.1      0           -4.6       0         0       55.8%        24,067      tfs_lane_route.rst
 tfs_lane  eco 1    ECO route     +6.7      0           +15.0      n/a       failed  n/a          n/a         tfs_lane_eco.rst
 tfs_lane  eco 2    ECO route     +6.7      0           +15.0      n/a       failed  n/a          n/a         tfs_lane_eco.rst
+tfs_lane  place 5  placement     +11.1     0           n/a        n/a       n/a     53.0%        22,842      tfs_lane_cts.rst
+tfs_lane  cts 6    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      tfs_lane_cts.rst
+tfs_lane  cts 7    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      tfs_lane_cts.rst
+tfs_lane  route 6  GDS           +1.9      0           +1.4       0         0       56.0%        24,082      tfs_lane_route.rst
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
 
 Runs of the top

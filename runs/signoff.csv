@@ -1,0 +1,15 @@
+name,figure,value
+tfs_lane,bench_cycles_per_plane,256
+tfs_lane,bench_macs,20
+tfs_lane,cell_area_um2,9554.55
+tfs_lane,core_area_um2,43147.5
+tfs_lane,die_area_um2,43624.5
+tfs_lane,excepted_endpoints,0
+tfs_lane,exceptions,7
+tfs_lane,hold_slack_ns,0.00143
+tfs_lane,period_ns,0.943
+tfs_lane,power_mw,58.4818
+tfs_lane,setup_slack_ns,0.001862
+tfs_lane,synth_cells,51526
+tfs_lane,timed_endpoints,72560
+tfs_lane,wire_length_um,354258
