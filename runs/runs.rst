@@ -51,4 +51,6 @@ cts 6     tree              -1,285.5  -395,290    -364.4     --        --     n/
 cts 7     tree              -395.1    -55,449     -242.9     --        --     5,468        Top level clock tree
 cts 10    tree (trunk)      -169.6    -10,520     -43.3      --        --     n/a          Top level clock tree
 cts 11    tree (trunk)      -55.7     -2,051      -48.0      --        --     n/a          Top level clock tree
+grt 11    global route      -35.3     -201        n/a        0         --     n/a          Top level clock tree
+cts 12    tree (trunk)      -73.3     -1,250      +9.0       --        --     n/a          Top level clock tree
 ========  ================  ========  ==========  =========  ========  =====  ===========  ===========================

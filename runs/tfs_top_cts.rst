@@ -335,3 +335,23 @@ it in the shift mode at 10 ns. ``make top-cts TOP_THREADS=6`` with the placed la
 The tree stage took 14 minutes, 8 of them in setup repair. The lanes are still timed by the
 placed lane's views, whose clock arcs count from the pin, so the lane columns are not yet
 those of the routed lane.
+
+Run 12: the routed lane's views
+-------------------------------
+
+Run 12 is run 11 timed by the views of lane route 6 (``make top-cts TOP_DIR=build/topr
+TOP_THREADS=2 TOP_LANE_VIEWS=build/tfs_lane/views``, on a copy of placement run 9), whose
+clock arcs give an insertion of 411.8 ps at SS and 249.5 ps at FF. The same scripts
+balanced the top's registers to it::
+
+    [INFO FLW-0966] slow: top registers 900.2 ps, lane insertion 411.8 ps, lane registers minus top registers -2.5 to 9.7 ps
+    [INFO FLW-0966] fast: top registers 546.4 ps, lane insertion 249.5 ps, lane registers minus top registers 11.5 to 17.2 ps
+    [INFO FLW-0985] clock tree repaired: clk registers at slow from -24.1 ps (u_spine.half_bist_fail[12]$_SDFF_PN0_) to +45.5 ps (u_tracker.g_lane[5].g_entry[1].stored[25]$_DFF_P_)
+    [INFO FLW-0961] clock tree repaired: setup at slow, worst -73.3 ps, total -1250.1 ps
+    [INFO FLW-0961] clock tree repaired: hold at fast, worst 9.0 ps, total 0.0 ps
+
+Hold is met, and the lanes stand within 17.2 ps of the top's registers at both corners.
+Global and detailed routing of this tree were not run. Run 11, with the placed lane's
+views, was routed globally with no overflow and -35.3 ps of setup (``make top-grt``, 41
+minutes), and every lane pin found access. Its detailed routing was started as a trial of
+the top's routability only, since its tree is balanced to the wrong lane views.

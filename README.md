@@ -34,7 +34,7 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | lane port registers' clock arrival | within 47 ps of their mean | within (clocks passes) | the same run |
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
-| top after its clock tree | slack at least 0 | setup -55.7 ps, hold -48.0 ps after repair, placement parasitics, placed lane's views | top cts 11 (built trunk), `runs/tfs_top_cts.rst` |
+| top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), `runs/tfs_top_cts.rst` |
 | channels between partitions | at most 12 um | 9.72 to 10.15 um | top place 9, `runs/tfs_top_place.rst` |
 | SLVT share of cells | at most 28% | lane 7.6%, top 8.8% | `make metrics` on lane route 5 and top place 7 |
 | lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6 |
