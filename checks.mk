@@ -2,15 +2,16 @@ METRICS_DIR ?= $(CURDIR)/build/metrics
 METRICS_THREADS ?= 4
 PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# the levels' final results, from the lane's sign-off run and the top's flow
-LANE_SIGNOFF ?= $(CURDIR)/build/signoff/lane_r5
+# the levels' final results, from each level's sign-off run (make signoff writes both)
+LANE_SIGNOFF ?= $(CURDIR)/build/signoff/tfs_lane
 LANE_ODB ?= $(LANE_SIGNOFF)/layout/final.odb
 LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
 LANE_SPEF ?= $(LANE_SIGNOFF)/parasitics/CORNER.spef
 LANE_ACTIVITY ?= $(LANE_SIGNOFF)/activity/activity.tcl
-TOP_ODB ?= $(CURDIR)/build/tfs_top/6_final.odb
-TOP_NETLIST ?= $(CURDIR)/build/tfs_top/6_final.v
-TOP_SPEF ?= $(CURDIR)/build/tfs_top/6_final.spef
+TOP_SIGNOFF ?= $(CURDIR)/build/signoff/tfs_top
+TOP_ODB ?= $(TOP_SIGNOFF)/layout/final.odb
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 TOP_ACTIVITY ?=
 
 .PHONY: flat-timing ir metrics

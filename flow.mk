@@ -15,7 +15,7 @@ LANE_ECO_DIR = $(LANE_DIR)/eco
 LANE_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tfs_lane/config.mk WORK_HOME=$(LANE_ECO_DIR) \
 	RESULTS_DIR=$(LANE_ECO_DIR) LOG_DIR=$(LANE_ECO_DIR)/logs REPORTS_DIR=$(LANE_ECO_DIR)/reports \
 	OBJECTS_DIR=$(LANE_DIR)/objects
-LANE_PARASITICS ?= $(CURDIR)/build/signoff/lane_r5/parasitics
+LANE_PARASITICS ?= $(CURDIR)/build/signoff/tfs_lane/parasitics
 LANE_FINAL ?= $(LANE_DIR)
 LANE_VIEWS ?= $(LANE_DIR)/views
 TOP_THREADS ?= 6
@@ -84,7 +84,8 @@ lane-final:
 lane-eco:
 	mkdir -p $(LANE_ECO_DIR)
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tfs_lane/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_PARASITICS=$(LANE_PARASITICS) ECO_RESULTS=$(LANE_ECO_DIR)
+	  ECO_PARASITICS=$(LANE_PARASITICS) ECO_RESULTS=$(LANE_ECO_DIR) \
+	  ECO_EXTRA_SDC=$(CURDIR)/flow/tfs_lane/eco_budgets.sdc
 	$(LANE_ECO_FLOW) do-6_report do-gds
 
 # views for the top, from the repaired lane, with one corner's Liberty loaded in each session, and a
@@ -133,11 +134,17 @@ top-route:
 top-final:
 	$(TOP_FLOW) do-finish do-gds
 
+# the placed top's picture, or a later stage's with TOP_PICTURE_DB and TOP_PICTURE, its wires too
+# with TOP_PICTURE_WIRES = 1
+TOP_PICTURE_DB ?= $(TOP_DIR)/3_place.odb
+TOP_PICTURE ?= runs/tfs_top_place_layout.png
+TOP_PICTURE_WIRES ?= 0
 top-pictures:
+	rm -rf $(TOP_DIR)/pictures
 	mkdir -p $(TOP_DIR)/pictures
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tfs_top/pictures.tcl RUN_LOG_NAME_STEM=pictures \
-	  PICTURE_DB=$(TOP_DIR)/3_place.odb PICTURE_DIR=$(TOP_DIR)/pictures
-	$(PYTHON_EXE) flow/tfs_top/pictures.py $(TOP_DIR)/pictures runs/tfs_top_place_layout.png
+	  PICTURE_DB=$(TOP_PICTURE_DB) PICTURE_DIR=$(TOP_DIR)/pictures PICTURE_WIRES=$(TOP_PICTURE_WIRES)
+	$(PYTHON_EXE) flow/tfs_top/pictures.py $(TOP_DIR)/pictures $(TOP_PICTURE)
 
 check-floorplan:
 	CHECK_DB=$(LANE_DIR)/3_place.odb openroad -no_splash -threads $(FLOW_THREADS) -exit \

@@ -18,10 +18,9 @@ without a timing view, a lane instance that is not linked to the lane netlist, a
 driver with loads but no parasitics, a SPEF name that matches nothing, or an
 unconstrained endpoint or unclocked register (``check_setup``).
 
-Inputs are variables of ``checks.mk``. The defaults are the final results:
-``build/tfs_top/6_final.v`` and ``6_final.spef`` for the top, and the lane's sign-off
-run ``build/signoff/lane_r5`` (``layout/final.v`` and ``parasitics/SS.spef`` and
-``FF.spef``). With ``TOP_SPEF`` empty, the top's netlist and placement parasitics
+Inputs are variables of ``checks.mk``. The defaults are the final results, from the
+sign-off runs of both levels (``layout/final.v`` and ``parasitics/SS.spef`` and
+``FF.spef`` of ``build/signoff/tfs_top`` and ``build/signoff/tfs_lane``). With ``TOP_SPEF`` empty, the top's netlist and placement parasitics
 (``estimate_parasitics -placement``) are written from ``TOP_ODB`` first.
 
 Reading the lane alone
@@ -82,11 +81,44 @@ func at FF only), the check failed on 2,730,328 SPEF names that match nothing an
 194,969 loaded drivers without parasitics, besides the slack. With no variables it
 stops before any session on the missing ``build/tfs_top/6_final.v``.
 
+Run on top tree run 12, with clock trees
+----------------------------------------
+
+Lane route 6 (its sign-off run's netlist and SPEFs) under the top of tree run 12, with
+propagated clocks and the top's placement parasitics::
+
+    make flat-timing LANE_SIGNOFF=build/signoff/lane_r6b TOP_ODB=build/topr/4_cts.odb \
+      TOP_SPEF= METRICS_DIR=build/metrics-cts12 METRICS_THREADS=4
+
+It linked 533,782 leaf cells, every lane instance under the lane netlist. The estimate
+took 4 minutes and the six sessions 37, two at a time on two threads each.
+
+=====  ======  =========  ==========  ========  ========  ==============  =============
+mode   corner  setup WNS  setup TNS   hold WNS  hold TNS  crossing setup  crossing hold
+=====  ======  =========  ==========  ========  ========  ==============  =============
+func   SS      -99.5      -13,399.4   -45.9     -422.6    -42.6           -45.9
+func   FF      +126.1     0           -109.6    -7,216.2  +126.1          -83.1
+shift  SS      +1,523.0   0           -45.9     -422.6    +5,027.8        -45.9
+shift  FF      +1,833.8   0           -109.6    -7,216.2  +5,246.9        -83.1
+bist   SS      -99.5      -13,399.4   -45.9     -422.6    -42.6           -45.9
+bist   FF      +126.1     0           -109.6    -7,216.2  +126.1          -83.1
+=====  ======  =========  ==========  ========  ========  ==============  =============
+
+``FLAT TIMING FAIL: 6 of 6 sessions, 8 failures``. The worst setup path across a lane's
+pins is ``stk7_tready`` into the enable of ``u_lane7/u_stackbuf.u_out_gate``, at -42.6
+ps. The other misses are on the top's own clock: the estimate writes the top's
+parasitics with the platform's wire values, whose clock wires (51 ohm/um) are slower
+than the M5 wires that the tree stage balanced with, so the south strip's taps arrive
+late. ``u_tracker.mag_factor[2]`` misses setup by 99.5 ps from ``u_bist_sync`` on the
+control's tap, and ``u_spine.stage_bist_fail[76]`` misses hold by 83 ps from
+``u_lane6/bist_fail[10]``; the tree stage itself, with M5 clock wires, read +9.0 ps of
+hold. This run therefore says how the clock is estimated rather than how the top is
+built, and the routed top's SPEF decides.
+
 With the final top
 ------------------
 
-Once ``build/tfs_top/6_final.{v,spef}`` exist, ``make flat-timing`` with no variables
-times them with propagated clocks, and the port budgets then count from the mean
-arrival of the whole flat tree. A session with propagated clocks on the placed top
-was run only to try the path through the constraints, since its clock net has no
-tree.
+``make flat-timing`` with no variables reads the two levels' sign-off runs
+(``build/signoff/tfs_lane`` and ``build/signoff/tfs_top``: ``layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef`` of each), with propagated clocks; the port
+budgets then count from the mean arrival of the whole flat tree.

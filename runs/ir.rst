@@ -78,10 +78,37 @@ built at the floorplan, so the final top will show the same unless the grid chan
 With no variables, ``make ir`` stops before any session on the missing
 ``build/tfs_top/6_final.odb``.
 
+Run on lane route 6 and top tree run 12
+---------------------------------------
+
+Placement run 9 cut the row beside the lanes whose VSS rail had no via stack. Tree run
+12 stands on it, with the trunk, tap trees and 3,005 hold cells::
+
+    make ir LANE_SIGNOFF=build/signoff/lane_r6b TOP_ODB=build/topr/4_cts.odb TOP_SPEF= \
+      METRICS_DIR=build/metrics-cts12 METRICS_THREADS=4
+
+The lane (route 6, its sign-off run's activity and TT SPEF) came to 50.9 mW (19.9 mW in
+cells, 31.0 mW in macros), and the top's own cells to 25.6 mW at 0.2 transitions a
+cycle with placement parasitics. The top's session took about 30 minutes on four threads.
+
+=====================================  ======  =====  ======
+figure at 1.25 times the power         VDD     VSS    limit
+=====================================  ======  =====  ======
+lane, pins to cells and macros         0.323   0.323  0.625
+top, bumps to pins and own cells       1.964   2.089  2.375
+total in the worst lane instance       2.294   2.414  3.0
+=====================================  ======  =====  ======
+
+``IR PASS: 0 failures``. The worst lane instance is ``u_lane0`` on VDD (1.971% + 0.323%)
+and ``u_lane7`` on VSS (2.091% + 0.323%). The top's own worst is now within its share,
+from 12.679% on VSS. The top's own cells are still taken at a stated activity, not the
+workload's, and with placement parasitics, not the routed top's.
+
 With the final top
 ------------------
 
-With ``build/tfs_top/6_final.odb`` and ``6_final.spef`` in place, ``make ir`` with no
-variables reads the routed top and its SPEF. ``TOP_ACTIVITY`` takes an activity file
-of the top's workload, in the form of the lane's, once the top's sign-off has written
-one.
+``make ir`` with no variables reads the two levels' sign-off runs
+(``build/signoff/tfs_lane`` and ``build/signoff/tfs_top``, which ``make signoff`` writes):
+the final databases, the TT SPEFs and the lane's activity. ``TOP_ACTIVITY`` takes an
+activity file of the top's workload, in the form of the lane's, once the top's sign-off
+has written one.

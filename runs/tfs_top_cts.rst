@@ -351,7 +351,53 @@ balanced the top's registers to it::
     [INFO FLW-0961] clock tree repaired: hold at fast, worst 9.0 ps, total 0.0 ps
 
 Hold is met, and the lanes stand within 17.2 ps of the top's registers at both corners.
-Global and detailed routing of this tree were not run. Run 11, with the placed lane's
-views, was routed globally with no overflow and -35.3 ps of setup (``make top-grt``, 41
-minutes), and every lane pin found access. Its detailed routing was started as a trial of
-the top's routability only, since its tree is balanced to the wrong lane views.
+Run 11, with the placed lane's views, was routed globally with no overflow and -35.3 ps
+of setup (``make top-grt``, 41 minutes), and every lane pin found access. Its detailed
+routing was started as a trial of the top's routability only, since its tree is balanced
+to the wrong lane views; it was stopped in its fourth iteration with 47 violations left
+after 2 hours 10 minutes on 6 threads.
+
+Run 12 routed
+-------------
+
+Run 12 was then routed globally (``make top-grt TOP_LANE_VIEWS=build/tfs_lane/views
+TOP_THREADS=8``, 16 minutes) with no overflow; M2 is the busiest layer at 8.3%. The repair
+there left eight endpoints, one a lane, and met hold::
+
+    [INFO RSZ-0094] Found 230 endpoints with setup violations.
+        final |      14 |     168 |      148 |      2 |    16 |    +0.0% |  -85.503 |   -85434.0 |     -660.4 |      8 | u_lane4/stk_tready
+    [INFO RSZ-0032] Inserted 148 hold buffers.
+
+The eight misses are the lanes' ``stk_tready`` pins, the same at every lane, and nothing
+else misses. The path (``reports/5_global_route.rpt``) launches at the port's input delay
+of 472 ps, counted from ``u_tracker.in_dx[65]``, the top's register nearest the mean
+clock arrival, and is captured at the lane's pin by the setup arc of the lane's view::
+
+    clk_trunk_eww_1/Y            473.2   (common to both clock paths, late)
+    u_tracker.in_dx[65]/CLK     1011.1   (five HB4 cells and the tap's tree after it)
+    input external delay        1483.1
+    u_lane4/stk_tready          1541.8   (port, input660, wire: 58.8 ps)
+    clk_trunk_eww_1/Y (capture) 1364.9 - 943 = 421.9 (early)
+    u_lane4/clk                 1431.3, less 28 ps of uncertainty, plus the arc's 53.1 ps
+    slack                        -85.5
+
+The data part (58.8 ps from the port to the pin) is within the 60 ps that the
+specification leaves between the top's budget (472 ps) and the lane's (532 ps). The miss
+is in the clock paths: a launch counted from a reference pin gets no common-path credit
+(``clock reconvergence pessimism 0.00``), so the 5% derates act in full on 473 ps of
+trunk that both paths share (51 ps) and on the rest of each path. Inside the lane the
+pin's worst path ends at the enable of the egress clock gate ``u_stackbuf.u_out_gate``,
+which hangs on the macro tree at 263 ps while the lane's registers are at 402 ps, with
+19.9 ps to spare at the lane's own budget (an OpenSTA session on lane route 6 with
+sign-off's parasitics at SS and the lane's functional constraints).
+
+Fixes in order of reach, none made yet: clock that gate from the lane's register tree,
+which gives the path about 140 ps; a shorter trunk (eight BUFx12 stages of 50 to 70 ps with their wires to
+reach the far lanes), which cuts the derated latency on both paths; and margin at the
+lane's own pin, which the repair round ``make lane-eco`` now takes from
+``flow/tfs_lane/eco_budgets.sdc`` (612 ps in place of 532). That round, on route 6, stopped
+in setup repair at the gate's path (-64.3 ps against the tighter budget) with::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold10264/Y' and net 'net10263' at grid (20235, 247095): found route to 1 pins, expected 3
+
+so lane route 6 and its views stand as they were.

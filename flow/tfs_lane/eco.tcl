@@ -28,6 +28,10 @@ foreach inst [$block getInsts] {
 # after the constraints, whose loads they would otherwise miss
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# budgets that the round tightens beyond the flow's, each with its reason in the file
+if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+  source $::env(ECO_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 foreach {corner signoff_corner} {slow SS fast FF} {
   set spef $::env(ECO_PARASITICS)/$signoff_corner.spef

@@ -36,3 +36,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $out
+
+# routed wires of the signal nets by layer, for a routed database
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+  set out [open [file join $::env(PICTURE_DIR) wires.csv] w]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          puts $out "[[$path_shape cget -layer] getName],[join [lmap edge {xMin yMin xMax yMax} \
+            {ord::dbu_to_microns [$shape $edge]}] ,]"
+        }
+      }
+    }
+  }
+  close $out
+}
