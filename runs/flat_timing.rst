@@ -115,6 +115,46 @@ control's tap, and ``u_spine.stage_bist_fail[76]`` misses hold by 83 ps from
 hold. This run therefore says how the clock is estimated rather than how the top is
 built, and the routed top's SPEF decides.
 
+Run on top route 12 and lane route 6
+------------------------------------
+
+Both levels routed, each with the netlist and the SS and FF parasitics of its own
+sign-off run, with propagated clocks::
+
+    make flat-timing LANE_SIGNOFF=build/signoff/lane_r6b METRICS_DIR=build/metrics-final \
+      METRICS_THREADS=4
+
+It linked 534,096 leaf cells with every lane instance under the lane netlist, and the six
+sessions took 34 minutes, two at a time on two threads each.
+
+=====  ======  =========  ==========  ========  ========  ==============  =============
+mode   corner  setup WNS  setup TNS   hold WNS  hold TNS  crossing setup  crossing hold
+=====  ======  =========  ==========  ========  ========  ==============  =============
+func   SS      -5.1       -7.7        -2.8      -2.8      -5.1            -2.8
+func   FF      +159.8     0           +0.9      0         +159.8          +0.9
+shift  SS      +1,515.2   0           -2.8      -2.8      +5,062.6        -2.8
+shift  FF      +1,818.0   0           +0.9      0         +5,275.3        +0.9
+bist   SS      -5.1       -7.7        -2.8      -2.8      -5.1            -2.8
+bist   FF      +159.8     0           +0.9      0         +159.8          +0.9
+=====  ======  =========  ==========  ========  ========  ==============  =============
+
+``FLAT TIMING FAIL: 6 of 6 sessions, 5 failures``. Three setup paths miss at SS:
+``stk4_tready`` into ``u_lane4/u_stackbuf.u_out_gate`` (-5.1 ps), the core reset
+synchroniser into ``u_spine.relay_rst_n[1]`` (-1.3 ps, as at sign-off) and ``stk2_tready``
+into ``u_lane2``'s gate (-0.8 ps). One hold path misses at SS: ``stk1_tready`` into the
+enable of ``u_lane1/u_stackbuf.u_skid_gate`` (-2.8 ps), where the port's minimum input
+delay of 0 counts from the flat tree's mean arrival (678.6 ps), which the lanes'
+registers set, and the gate's clock comes 193 ps later. The top's own tree now times
+as built: the placement estimate's -99.5 ps and -109.6 ps are gone.
+
+Flat timing and the top's sign-off read the ``stk_tready`` paths differently. Neither
+gives the launch common-path credit (``clock reconvergence pessimism 0.0`` in both). The
+flat session counts the port's input delay from the flat tree's mean arrival, 777.8 ps
+at SS, which the lanes' registers set, and the gate's clock arrives at 587.1 ps, so the
+path misses by 5.1 ps. Sign-off times the lane by its view, counts the delay from the top's
+own registers, whose mean stands a lane insertion after the lanes' pins, and misses by up
+to 34.1 ps.
+
 With the final top
 ------------------
 

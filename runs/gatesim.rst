@@ -76,7 +76,30 @@ macro clock gates::
     PASS tap-sim: IDCODE, BYPASS and trst_n with tck stopped, tdo moving only on falling tck
     PASS drift-loop gate: 16 cycles at most over 24 fits, limit 32
 
-The top has no routed netlist yet, so its figures are those of the placed top.
+The top had no routed netlist then, so those figures are the placed top's.
+
+Lane route 6 and top route 12
+-----------------------------
+
+The same simulations on the routed top, whose netlist was written from the global-route
+database of tree run 12 while detailed routing ran (``make scan-sim bist-sim tap-sim
+drift-loop GATE_DIR=build/gatesim-final GATE_TOP=build/gatesim-final/tfs_top_grt.v
+GATE_THREADS=4``). Detailed routing and the final stage change no cell: that netlist and
+``build/tfs_top/6_final.v`` differ only in the tap cells, which the final netlist leaves
+out (``diff`` with the ``TAPCELL`` lines removed is empty)::
+
+    PASS scan-sim lane: 4 chains, 11228 flip-flops, every bit out after its chain's length
+    PASS scan-sim top: 34 chains, 94391 flip-flops, every bit out after its chain's length
+    PASS bist-sim lane: done in 2565 core cycles, no fail flag
+    PASS bist-sim lane: done in 2565 core cycles, fail flags 200 as planted
+    PASS bist-sim top: done in 2565 core cycles, no fail flag
+    PASS bist-sim top: done in 2565 core cycles, fail flags 0000010000000000000000 as planted
+    PASS tap-sim: IDCODE, BYPASS and trst_n with tck stopped, tdo moving only on falling tck
+    PASS drift-loop rtl: 16 cycles at most over 24 fits, limit 32
+    PASS drift-loop gate: 16 cycles at most over 24 fits, limit 32
+
+Each scan chain ran with two seeds, and the whole set took 41 minutes on four threads,
+most of it in building the top's simulations.
 
 Limits
 ------

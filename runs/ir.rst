@@ -104,6 +104,28 @@ and ``u_lane7`` on VSS (2.091% + 0.323%). The top's own worst is now within its 
 from 12.679% on VSS. The top's own cells are still taken at a stated activity, not the
 workload's, and with placement parasitics, not the routed top's.
 
+Run on lane route 6 and top route 12
+------------------------------------
+
+``make ir LANE_SIGNOFF=build/signoff/lane_r6b METRICS_DIR=build/metrics-final-ir
+METRICS_THREADS=4``, with the top's routed database and TT SPEF from its sign-off run
+(``build/signoff/tfs_top``). The top's own cells came to 25.7 mW at 0.2 transitions a
+cycle, and its session took 28 minutes.
+
+=====================================  ======  =====  ======
+figure at 1.25 times the power         VDD     VSS    limit
+=====================================  ======  =====  ======
+lane, pins to cells and macros         0.323   0.323  0.625
+top, bumps to pins and own cells       1.964   2.089  2.375
+total in the worst lane instance       2.296   2.416  3.0
+=====================================  ======  =====  ======
+
+``IR PASS: 0 failures``, within 0.01 points of the run on tree run 12: the grid is the
+floorplan's, and routing changed only the top's own cells' parasitics. The worst lane
+instances are ``u_lane0`` on VDD and ``u_lane7`` on VSS. The top's own cells are still
+taken at a stated activity, since the top's sign-off writes no activity file of its own
+cells in the lane's form.
+
 With the final top
 ------------------
 

@@ -29,6 +29,7 @@ tfs_lane  place 5  placement     +11.1     0           n/a        n/a       n/a 
 tfs_lane  cts 6    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      tfs_lane_cts.rst
 tfs_lane  cts 7    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      tfs_lane_cts.rst
 tfs_lane  route 6  GDS           +1.9      0           +1.4       0         0       56.0%        24,082      tfs_lane_route.rst
+tfs_lane  eco 3    ECO repair    -64.3     -64.3       +1.4       n/a       failed  n/a          n/a         tfs_top_cts.rst
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
 
 Runs of the top
@@ -53,4 +54,6 @@ cts 10    tree (trunk)      -169.6    -10,520     -43.3      --        --     n/
 cts 11    tree (trunk)      -55.7     -2,051      -48.0      --        --     n/a          Top level clock tree
 grt 11    global route      -35.3     -201        n/a        0         --     n/a          Top level clock tree
 cts 12    tree (trunk)      -73.3     -1,250      +9.0       --        --     n/a          Top level clock tree
+grt 12    global route      -85.5     -660        +12.4      0         --     n/a          Top level clock tree
+route 12  GDS               -39.1     -237        +6.9       0         0      4,945        Top level sign-off on route 12
 ========  ================  ========  ==========  =========  ========  =====  ===========  ===========================

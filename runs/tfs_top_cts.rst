@@ -401,3 +401,24 @@ in setup repair at the gate's path (-64.3 ps against the tighter budget) with::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold10264/Y' and net 'net10263' at grid (20235, 247095): found route to 1 pins, expected 3
 
 so lane route 6 and its views stand as they were.
+
+Detailed routing of run 12
+--------------------------
+
+``make top-route TOP_LANE_VIEWS=build/tfs_lane/views TOP_THREADS=8`` on the global route
+above. The router's count by iteration::
+
+    0th  10,767    1st  1,643    2nd  1,196    3rd  80    4th  35    5th  30
+    7th to 16th: 30, 12, then 7 at every iteration
+    43rd (stubborn tiles): 0
+
+From the 5th iteration on, all but three were M3 spacing between the VSS via stacks
+(M2 to M7, through M3) and the first-level scan enable nets ``scan_enable_0_*_net`` (the
+BUFx4 stage that drives 24 SE pins each), in the south strip below the lanes (y = 24 to
+30 um) and in the spine above them (y = 331 to 372 um), between x = 385 and 693 um
+(``reports/5_route_drc.rpt-5.rpt``). The router cleared them one by one in its
+stubborn-tile passes, which needed up to 37 GB. Detailed routing took 2 hours 47
+minutes on 8 threads (10,212 s), for 586 mm of wire (M2 218, M3 159, M4 124, M5 74, M6
+11 mm) and 335,086 vias, with no violation left. The top's next routing should keep the
+enable buffers' wires off the via stacks, for instance by a blockage on M3 beside each
+stack, since 38 of the 43 iterations went to those few places.

@@ -46,12 +46,6 @@ reason = "outside resets, each synchronised by two flip-flops in its own domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronisers so that scan controls the resets from the pins"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous reset of the TAP flip-flops, which must act while TCK is stopped"
 
@@ -67,8 +61,8 @@ reason = "configuration copy request and read-back acknowledge from the APB side
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.copy_ack*", "u_regs.cfg_valid*", "u_regs.readback_toggle*", "u_regs.event_level*"]
-reason = "copy acknowledge, shadow loaded, read-back toggle and stretched lane events from the core into the APB side"
+from = ["u_regs.copy_ack*", "u_regs.copy_ask*", "u_regs.cfg_valid*", "u_regs.readback_toggle*", "u_regs.event_level*"]
+reason = "copy acknowledge, snapshot request, shadow loaded, read-back toggle and stretched lane events from the core into the APB side"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,7 +89,17 @@ scheme = "qualified"
 from = ["u_spine.bist_fail*"]
 reason = "fail flags stable once done is set, captured by the TAP only after the done synchroniser"
 
+# the memories lie inside the lanes, whose power is their own sign-off run's, taken for each
+# copy; they are no macros of the top's layout
 [power]
 mode = "func"
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeregfile_128x64 = 1.0
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words and paddr bits 1:0 are ignored, as the port table of the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable field lies above bit 15: the writable fields are CTRL[1:0], GAIN[8:0], MINSCORE[7:0] and STATUS[15:0], write one to clear, and STATUS[17:16] are read-only"

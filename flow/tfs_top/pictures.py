@@ -5,7 +5,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-KINDS = {"logic": 0x4a7fd0, "buffer": 0x40c0c0, "register": 0xe0a030, "tap": 0x606060,
+KINDS = {"fill": 0x283038, "logic": 0x4a7fd0, "buffer": 0x40c0c0, "register": 0xe0a030, "tap": 0x606060,
          "macro": 0xa060c0, "fence": 0x60d060, "pin": 0xf0f060, "die": 0xffffff}
 OUTLINED = ("die", "macro", "fence")
 WIRES = {"M1": 0x808080, "M2": 0x3060ff, "M3": 0xff4040, "M4": 0x40d040, "M5": 0xffa020,

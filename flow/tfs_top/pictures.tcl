@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match TAPCELL* $name]} {
     set kind tap
+  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+    set kind fill
   } elseif {[regexp {^(SDF|DFF|ICG)} $name]} {
     set kind register
   } elseif {[regexp {^(BUF|HB)} $name]} {

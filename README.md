@@ -14,10 +14,15 @@ IEEE 1149.1 TAP.
 
 The design is **not signed off**. The RTL, the bench and the reference model are
 complete and agree. The lane partition is routed to GDS with no DRC (route 6), and its
-whole sign-off run gives SIGNOFF PASS. The top level is placed around the
-eight lanes, its clock trunk is built, and it routes globally with no overflow; its
-tree is being balanced to the routed lane's views, and its detailed routing, GDS and
-sign-off run are open.
+whole sign-off run gives SIGNOFF PASS. The top level is routed to GDS around the eight
+lanes (route 12), with no violation left by the router. Its sign-off run without the DRC
+deck passes the logic checks (equivalence, RTL match, crossings, structure), the
+netlist simulations, placement, grid, macros, LVS, clocks, constraints and power, and
+misses on setup at SS by 34.1 ps at the lanes' `stk_tready` pins and on slew at ten
+pins of the core reset's wires. The DRC deck on the top, the routing check's rules and
+the IR check are not finished; `signoff/pending` lists each open item with its cause.
+
+![routed tfs_top](runs/tfs_top_route12_layout.png)
 
 ## Targets and measured results
 
@@ -26,7 +31,7 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | planes a lane accepts, sustained | one every 256 cycles (plane_cycles_over_rate at most 1) | 256.00 cycles a plane, 20 MACs | bench `workload`, `signoff --only bench`, commit 7e40134 |
-| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the placed top's netlist | `make drift-loop`, `runs/gatesim.rst`, commit 0ced399 |
+| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the routed top's netlist | `make drift-loop`, top route 12, `runs/gatesim.rst` |
 | lane utilisation | 53% | 53.0% in 147.96 x 294.84 um at placement, 56.0% routed | lane place 5 and route 6, `runs/tfs_lane_route.rst` |
 | lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.1 ps | lane place 5, `runs/tfs_lane_cts.rst` |
 | lane routed, DRC | none | 0 violations, 354 mm of wire | lane route 6, `runs/tfs_lane_route.rst` |
@@ -35,8 +40,11 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
 | top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), `runs/tfs_top_cts.rst` |
-| channels between partitions | at most 12 um | 9.72 to 10.15 um | top place 9, `runs/tfs_top_place.rst` |
-| SLVT share of cells | at most 28% | lane 7.6%, top 8.8% | `make metrics` on lane route 5 and top place 7 |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire; the kit's deck not run to its end on the top | top route 12, `runs/tfs_top_cts.rst` |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup -34.1 ps at SS in func and bist (the eight lanes' `stk_tready` and one more endpoint), hold met everywhere | `signoff run signoff/tfs_top.toml --only` all but drc, on route 12 (`build/signoff/tfs_top`), `runs/tfs_top_cts.rst` |
+| top slew at SS | at most 0.32 ns | 10 pins over, worst 0.368 ns at `wire17259/A` on the core reset's distribution | the same run |
+| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, `runs/tfs_top_place.rst` |
+| SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,343 of 534,008 cells) | `make metrics` on lane route 6 and top route 12 |
 | lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6 |
 | top cells at synthesis, own logic | planned 28,000 | 21,010 | `make top-synth` in CI, commit e5b0f89 |
 | bench on the RTL, both levels | every run passes | 10 of 10 runs pass | `signoff --only lock,design,bench`, commit 7e40134 |
@@ -44,17 +52,26 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | mutants | 26 of 30, 14 of 20 in control | top 30 and 20 with the coupling-fault march (a survivor in lane 7's March sequencer before it) | `signoff --only mutants` on the top |
 | routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on random cycles | `signoff --only structure,rtl` on route 5 |
 | control outputs after reset, four-state | none unknown | none unknown | `make xprop`, commit 4bffd8b |
-| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane route 6 and top place 9, `runs/gatesim.rst` |
-| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane route 6 and top place 9 |
-| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | lane 0.38%; summed at most 2.36% (VDD) and 2.46% (VSS) a lane, but the top's own VSS 12.7% where rails beside the lanes lack vias up to M7 | `make ir` on lane route 5 and the placed top, `runs/ir.rst` |
-| flat timing across the levels | slack at least 0 | not run with clock trees; with ideal clocks on the placed top, paths across the lane boundary +60 ps setup, +33 ps hold | `make flat-timing`, `runs/flat_timing.rst` |
+| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane route 6 and top route 12, `runs/gatesim.rst` |
+| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane route 6 and top route 12, `runs/gatesim.rst` |
+| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.30% (VDD, `u_lane0`) and 2.42% (VSS, `u_lane7`); lane 0.32%, the top's own 1.96% and 2.09%, its cells at a stated 0.2 toggles a cycle | `make ir` on lane route 6 and top route 12, `runs/ir.rst` |
+| flat timing across the levels | slack at least 0 | setup -5.1 ps and hold -2.8 ps at SS (the lanes' `stk_tready` into their egress and skid clock gates), met at FF | `make flat-timing` on top route 12 and lane route 6, `runs/flat_timing.rst` |
 
 The lane's whole sign-off run on route 6 gives SIGNOFF PASS, with every check
 passing that route 5 failed (parasitics, power, ir, slack, clocks, electrical). The
 repair round (`make lane-eco`) was not needed on route 6 and stands apart from `make
-signoff`. The top's global routing now finds access at every lane pin, since the lanes
-stand on the top's M5 tracks. Items not signed off, each with its figure and cause, are
-listed in `signoff/pending`.
+signoff`. The top's sign-off run on route 12 (`runs/tfs_top_signoff.rst`) left out the
+DRC deck, which cuts the top into 1,040 windows (about nine hours on four cores), and
+the coverage and mutant runs, which CI makes on the same RTL. Items not signed off,
+each with its figure and cause, are listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 4889e4c (the spine's relay stages), the RTL from which lane
+route 6 and top route 12 were built. A later change under `rtl/` needs a reason from a
+report, a review or a failing test, named in its commit message. The misses open on the
+top (`signoff/pending`) call for changes to the layout and its clock trees, not to the
+RTL.
 
 ## Documents
 
