@@ -42,29 +42,29 @@ power, which is nil in the workload.
 
 Drop at 1.25 times the workload power, in % of 0.7 V:
 
-==========  ===================  ===================  ====  ====
-instance    top to pins, VDD     top to pins, VSS     VDD   VSS
-==========  ===================  ===================  ====  ====
-u_lane0     1.973                2.073                2.355 2.452
-u_lane1     1.848                1.998                2.230 2.376
-u_lane2     1.462                1.889                1.845 2.267
-u_lane3     1.220                1.824                1.602 2.203
-u_lane4     1.687                1.654                2.069 2.033
-u_lane5     1.882                1.729                2.264 2.108
-u_lane6     1.827                1.917                2.210 2.295
-u_lane7     1.813                2.083                2.195 2.462
-==========  ===================  ===================  ====  ====
+==========  ===================  ===================  =====  =====
+instance    top to pins, VDD     top to pins, VSS     VDD    VSS
+==========  ===================  ===================  =====  =====
+u_lane0     1.973                2.073                2.355  2.452
+u_lane1     1.848                1.998                2.230  2.376
+u_lane2     1.462                1.889                1.845  2.267
+u_lane3     1.220                1.824                1.602  2.203
+u_lane4     1.687                1.654                2.069  2.033
+u_lane5     1.882                1.729                2.264  2.108
+u_lane6     1.827                1.917                2.210  2.295
+u_lane7     1.813                2.083                2.195  2.462
+==========  ===================  ===================  =====  =====
 
 The last two columns add the lane's own drop, 0.382% on VDD and 0.379% on VSS. Every
 lane instance is within 3.0% on both rails, at 2.46% at worst (VSS of ``u_lane7``).
 
-=====================================  ======  =====  ======
-figure at 1.25 times the power         VDD     VSS    limit
-=====================================  ======  =====  ======
-lane, pins to cells and macros         0.382   0.379  0.625
-top, bumps to pins and own cells       1.964   12.679 2.375
-total in the worst lane instance       2.355   2.462  3.0
-=====================================  ======  =====  ======
+=====================================  ======  ======  ======
+figure at 1.25 times the power         VDD     VSS     limit
+=====================================  ======  ======  ======
+lane, pins to cells and macros         0.382   0.379   0.625
+top, bumps to pins and own cells       1.964   12.679  2.375
+total in the worst lane instance       2.355   2.462   3.0
+=====================================  ======  ======  ======
 
 The check fails on the top's VSS. The worst node, 71 mV at the workload power, is at
 the ``u_spine.rpt_*`` registers at y = 327.78 um above ``u_lane3``, and 334 of the

@@ -34,11 +34,14 @@ gatesim        pass      the bench on the synthesised and the final netlist (the
                          for it is now stale)
 equiv          pass      with scan_en = 0 and test_mode = 0 (row stale)
 rtl            pass      with scan_en = 0 and test_mode = 0 (row stale)
-structure      fail      18 unread inputs not listed: paddr[1:0] and pwdata[31:16]
+structure      fail      18 unread inputs not listed: paddr[1:0] and pwdata[31:16]; passes in
+                         the second run below
 crossings      fail      ``u_regs.copy_ask`` into the APB side's synchroniser not listed, and
-                         the reset entry for the shift mode matched nothing
+                         the reset entry for the shift mode matched nothing; passes in the
+                         second run below
 placement      pass      (row stale)
-power, ir      error     ``power.macro_mw: fakeram_256x128 must be a macro of the layout``
+power, ir      error     ``power.macro_mw: fakeram_256x128 must be a macro of the layout``;
+                         both pass in the second run below
 parasitics     pass      (row stale)
 corners        pass      one set of RC rules for both corners (row stale)
 electrical     fail      10 pins over 0.32 ns of slew at SS, worst ``wire17259/A`` at
@@ -51,6 +54,12 @@ constrained    pass      the resets are bounded by set_max_delay alone
 exceptions     pass
 sdc            pass
 lvs            pass      metal and vias traced to the cells' pins, the lanes not inside
+routing        error     5 of 6 items pass (opens, shorts, inside); the rules item stopped
+                         when the kernel killed one of its router sessions for memory, while
+                         flat timing and IR ran beside it (56 minutes in)
+levels         pass      the lane's own run passes on this GDS and RTL (row stale)
+goals          pass
+record         error     runs/signoff.csv has no row for the top
 =============  ========  ===================================================================
 
 The setup misses at SS (``timing/func/SS/sta.tsv``)::
@@ -77,8 +86,11 @@ run's power. Those four checks then ran again::
     signoff run signoff/tfs_top.toml -j 4 --only structure,crossings,power,ir \
       --out build/signoff/top-fix
 
-structure, crossings and power fail only on their stale pending rows now, and power
-counts each lane at the 58.48 mW of its own run.
+structure, crossings, power and ir fail only on their stale pending rows now (49
+minutes, most of it in ir). Power counts each lane at the 58.48 mW of its own run:
+477.7 mW in all, 467.9 mW of it in the lanes. The static drop is 1.8996% (13.3 mV)
+against the top's limit of 1.9%, with the supplies at the 520 bump points of each rail,
+so it passes with 0.0004 points to spare.
 
 Open
 ----
