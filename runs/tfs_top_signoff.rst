@@ -56,7 +56,9 @@ sdc            pass
 lvs            pass      metal and vias traced to the cells' pins, the lanes not inside
 routing        error     5 of 6 items pass (opens, shorts, inside); the rules item stopped
                          when the kernel killed one of its router sessions for memory, while
-                         flat timing and IR ran beside it (56 minutes in)
+                         flat timing and IR ran beside it (56 minutes in); it passes in a
+                         run of its own (``--only routing --out build/signoff/top-routing
+                         -j 2``, 66 minutes)
 levels         pass      the lane's own run passes on this GDS and RTL (row stale)
 goals          pass
 record         error     runs/signoff.csv has no row for the top

@@ -17,11 +17,11 @@ complete and agree. The lane partition is routed to GDS with no DRC (route 6), a
 whole sign-off run gives SIGNOFF PASS. The top level is routed to GDS around the eight
 lanes (route 12), with no violation left by the router. Its sign-off run without the DRC
 deck passes the logic checks (equivalence, RTL match, crossings, structure), the
-netlist simulations, placement, grid, macros, LVS, clocks, constraints, power (477.7
-mW) and IR (1.8996% against 1.9%), and misses on setup at SS by 34.1 ps at the lanes'
-`stk_tready` pins and on slew at ten pins of the core reset's wires. The DRC deck on the
-top and the routing check's rules are not finished; `signoff/pending` lists each open
-item with its cause.
+netlist simulations, placement, grid, macros, routing, LVS, clocks, constraints, power
+(477.7 mW) and IR (1.8996% against 1.9%), and misses on setup at SS by 34.1 ps at the
+lanes' `stk_tready` pins and on slew at ten pins of the core reset's wires. The DRC deck
+on the top was not run to its end; `signoff/pending` lists each open item with its
+cause.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
