@@ -42,13 +42,12 @@ coverage:
 xprop:
 	tests/xprop/run.sh build/xprop
 
-# every level from the checkout to GDS, the sign-off runs and the project's own checks. The lane
-# met sign-off from its routed database (route 6), so the repair round (make lane-eco) stands
-# apart and the views come from the routed lane.
+# every level from the checkout to GDS, the sign-off runs and the project's own checks. The views
+# come from the lane after its repair round, and the top's final stages merge that lane's layout.
 signoff:
-	$(MAKE) lane-place lane-cts lane-grt lane-route lane-final
-	$(MAKE) lane-views LANE_FINAL=$(CURDIR)/build/tfs_lane
-	$(MAKE) top-place top-cts top-grt top-route top-final TOP_LANE_VIEWS=$(CURDIR)/build/tfs_lane/views
+	$(MAKE) lane-place lane-cts lane-grt lane-route lane-final lane-eco
+	$(MAKE) lane-views LANE_FINAL=$(CURDIR)/build/tfs_lane/eco
+	$(MAKE) top-place top-cts top-grt top-route top-final top-eco TOP_LANE_VIEWS=$(CURDIR)/build/tfs_lane/views
 	signoff run signoff/tfs_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfs_lane
 	signoff run signoff/tfs_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfs_top
 	$(MAKE) flat-timing ir metrics scan-sim bist-sim tap-sim drift-loop

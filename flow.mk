@@ -25,6 +25,11 @@ TOP_LANE_VIEWS ?= $(TOPLANE_DIR)
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/tfs_top/config.mk \
 	WORK_HOME=$(TOP_DIR) RESULTS_DIR=$(TOP_DIR) LOG_DIR=$(TOP_DIR)/logs REPORTS_DIR=$(TOP_DIR)/reports \
 	OBJECTS_DIR=$(TOP_DIR)/objects TOP_LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS))
+TOP_ECO_DIR = $(TOP_DIR)/eco
+TOP_ECO_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/tfs_top/config.mk \
+	WORK_HOME=$(TOP_ECO_DIR) RESULTS_DIR=$(TOP_ECO_DIR) LOG_DIR=$(TOP_ECO_DIR)/logs \
+	REPORTS_DIR=$(TOP_ECO_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects \
+	TOP_LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS))
 TOPLANE_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/tfs_lane/config.mk \
 	WORK_HOME=$(TOPLANE_DIR) RESULTS_DIR=$(TOPLANE_DIR) LOG_DIR=$(TOPLANE_DIR)/logs \
 	REPORTS_DIR=$(TOPLANE_DIR)/reports OBJECTS_DIR=$(TOPLANE_DIR)/objects
@@ -50,7 +55,7 @@ define lane_sdc_modes
 endef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco \
-	lane-views top-synth top-lane-views top-place top-cts top-grt top-route top-final top-pictures \
+	lane-views top-synth top-lane-views top-place top-cts top-grt top-route top-final top-eco top-pictures \
 	check-floorplan lane-pictures early
 
 lane-synth:
@@ -84,8 +89,7 @@ lane-final:
 lane-eco:
 	mkdir -p $(LANE_ECO_DIR)
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tfs_lane/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_PARASITICS=$(LANE_PARASITICS) ECO_RESULTS=$(LANE_ECO_DIR) \
-	  ECO_EXTRA_SDC=$(CURDIR)/flow/tfs_lane/eco_budgets.sdc
+	  ECO_PARASITICS=$(LANE_PARASITICS) ECO_RESULTS=$(LANE_ECO_DIR)
 	$(LANE_ECO_FLOW) do-6_report do-gds
 
 # views for the top, from the repaired lane, with one corner's Liberty loaded in each session, and a
@@ -133,6 +137,13 @@ top-route:
 
 top-final:
 	$(TOP_FLOW) do-finish do-gds
+
+# a metal-only round on the routed top (the supply grid's V6 arrays), finished and streamed apart
+top-eco:
+	mkdir -p $(TOP_ECO_DIR)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tfs_top/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_RESULTS=$(TOP_ECO_DIR)
+	$(TOP_ECO_FLOW) do-6_report do-gds
 
 # the placed top's picture, or a later stage's with TOP_PICTURE_DB and TOP_PICTURE, its wires too
 # with TOP_PICTURE_WIRES = 1

@@ -1,9 +1,10 @@
 include = "signoff/tfs_lane.limits.toml"
 design = "designs/tfs_lane.json"
 
-# the routed lane; -D final=build/tfs_lane/eco judges it after the repair round of make lane-eco
+# the lane after the repair round on its routed database (make lane-eco); -D final=build/tfs_lane
+# judges the routed lane before it
 [vars]
-final = "build/tfs_lane"
+final = "build/tfs_lane/eco"
 
 [files]
 synth = "build/tfs_lane/1_2_yosys.v"

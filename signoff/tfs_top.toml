@@ -1,10 +1,16 @@
 include = ["signoff/tfs_top.limits.toml", "bumps/tfs_top_sources.toml"]
 design = "design.json"
 
+# the top after the metal-only round on its routed database (make top-eco), with the lanes of the
+# lane's repair round (make lane-eco); -D final=build/tfs_top judges the routed top before it
+[vars]
+final = "build/tfs_top/eco"
+lane = "build/tfs_lane/eco"
+
 [files]
 synth = "build/tfs_top/1_2_yosys.v"
-odb = "build/tfs_top/6_final.odb"
-gds = "build/tfs_top/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +27,7 @@ sdc = ["constraints/tfs_top_bist.sdc"]
 [[macro]]
 name = "tfs_lane"
 lef = "build/tfs_lane/views/tfs_lane.lef"
-gds = "build/tfs_lane/6_final.gds"
+gds = "$lane/6_final.gds"
 lib = { slow = "build/tfs_lane/views/tfs_lane_slow.lib", fast = "build/tfs_lane/views/tfs_lane_fast.lib", typical = "build/tfs_lane/views/tfs_lane_typical.lib" }
 
 [[macro]]

@@ -21,17 +21,14 @@ foreach inst [$block getInsts] {
 }
 
 # The edits that the first rounds made here on route 5 (chain-end buffers renamed, macro clock
-# gates at ICGx2, the port gates' delay cells) are made by the scan and tree stages since, so
-# the round now repairs timing against sign-off's parasitics alone.
+# gates at ICGx2, the port gates' delay cells) are made by the scan and tree stages since. A
+# repair round on route 6 with a tighter stk_tready budget stopped in repair_timing (RSZ-0074 on
+# a hold buffer's global route) without a move, so the round now makes two edits by hand.
 
 # port budgets follow the mean arrival of the changed tree, and sign-off's parasitics are read
 # after the constraints, whose loads they would otherwise miss
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-# budgets that the round tightens beyond the flow's, each with its reason in the file
-if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
-  source $::env(ECO_EXTRA_SDC)
-}
 set_propagated_clock [all_clocks]
 foreach {corner signoff_corner} {slow SS fast FF} {
   set spef $::env(ECO_PARASITICS)/$signoff_corner.spef
@@ -45,23 +42,55 @@ report_clock_arrivals clk
 
 report_port_spread "eco start"
 
+# The egress clock gate. The top times the lane's setup arc at stk_tready from a launch that shares
+# no clock path with the lane, so its derates take 50 to 80 ps more than the lane's own run does,
+# and on route 6 that arc is set by the gate u_stackbuf.u_out_gate: it hangs on the macro tree,
+# 140 ps before the lane's registers, and its RVT cell asks 75 ps of setup at the enable's 71 ps
+# of slew. Two cells take another threshold voltage of the same layout, so that no wire changes:
+# - the gate takes the SLVT cell (41 ps of setup at that slew);
+# - the clock buffer that drives it goes from LVT to RVT, which clocks the gate about 12 ps later
+#   at SS; its other branch is the coarse peak's three gates, whose registers keep 59.6 ps of setup
+#   and unchanged hold.
+# A what-if in OpenSTA on route 6 with sign-off's parasitics read the enable's setup slack at SS
+# as 66.0 ps, from 19.9 (34 ps from the gate, 12 from its clock), and the gated registers' clock
+# within 2 ps of where it was. Moving the enable's logic beside the gate, the round tried first,
+# left 613 M1 and M2 spacing markers that the router did not clear.
 remove_fillers
+set gate_name u_stackbuf.u_out_gate.u_icg
+set gate [$block findInst $gate_name]
+if {$gate eq "NULL"} {
+  utl::error FLW 965 "$gate_name is not in the lane"
+}
+set leaf [[[$gate findITerm CLK] getNet] getFirstOutput]
+set leaf_inst [$leaf getInst]
+set swaps [list $gate ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL]
+set leaf_master [[$leaf_inst getMaster] getName]
+if {![regexp {^(BUFx[0-9a-z]+_ASAP7_75t)_L$} $leaf_master -> stem]} {
+  utl::error FLW 966 "the gate's clock comes from [$leaf_inst getName] ($leaf_master), not an LVT buffer"
+}
+lappend swaps $leaf_inst $leaf_master ${stem}_R
+foreach {inst from to} $swaps {
+  set master [$db findMaster $to]
+  if {[[$inst getMaster] getName] ne $from || $master eq "NULL"} {
+    utl::error FLW 967 "[$inst getName] is [[$inst getMaster] getName], not the $from that the edit swaps"
+  }
+  $inst swapMaster $master
+  utl::info FLW 968 "[$inst getName]: $from becomes $to"
+}
 global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -setup
-unset_dont_use $delay_cells
-repair_timing_helper -hold
-mend_scan_hold HB4xp67_ASAP7_75t_L 30 $::env(HOLD_SLACK_MARGIN)
-set_dont_use $delay_cells
-report_corner_slack "eco repaired"
-report_port_spread "eco repaired"
 
-# new and resized cells are legalised around the others, which keep their places
+# new, moved and resized cells are legalised around the others, which keep their places; a cell
+# that took a master of the same size in its place (another threshold voltage) keeps it too
+proc same_size {old_master inst} {
+  set old [[ord::get_db] findMaster $old_master]
+  set new [$inst getMaster]
+  expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]}
+}
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [same_size [lindex [dict get $before $name] 0] $inst]
+      && [lindex [dict get $before $name] 1] eq [$inst getLocation]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -74,7 +103,8 @@ foreach inst $held {
 check_placement -verbose
 
 # a new, resized or moved cell has every net rerouted, a cell that repair only rewired the nets
-# of the changed pins, so that the clock and scan enable nets of rewired flip-flops keep their wires
+# of the changed pins, so that the clock and scan enable nets of rewired flip-flops keep their wires;
+# a cell that took another threshold voltage in its place keeps its pins' shapes and its wires
 set touched {}
 set placed {}
 foreach inst [$block getInsts] {
@@ -91,7 +121,7 @@ foreach inst [$block getInsts] {
     set moved 1
   } else {
     lassign [dict get $before $name] old_master old_location old_pins
-    set moved [expr {$old_master ne [[$inst getMaster] getName] || $old_location ne [$inst getLocation]}]
+    set moved [expr {![same_size $old_master $inst] || $old_location ne [$inst getLocation]}]
   }
   if {$moved} {
     lappend placed $inst
@@ -169,8 +199,9 @@ orfs_write_db $::env(ECO_RESULTS)/eco_before_route.odb
 
 # A pin whose access points new cells took stops the router in a later iteration (DRT-1231), on
 # a net that was not touched. Each such pin's nets lose their wires too, and the router runs
-# again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
+# again, at most three times. A round that changed no wire (threshold-voltage swaps alone) skips
+# the router, whose first pass over the lane takes 25 minutes even then.
+for {set attempt 1} {$rerouted > 0} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
     break
   }

@@ -78,5 +78,7 @@ export HOLD_SLACK_MARGIN = 15
 # every M9 strap and stop at M8 and M9, which the platform gives no resistance (PSM-0021)
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tfs_lane/6_final.gds
+# the lanes' layout: that of the lane's repair round (make lane-eco)
+export TOP_LANE_GDS ?= $(PROJECT_DIR)/build/tfs_lane/eco/6_final.gds
+export ADDITIONAL_GDS = $(TOP_LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
