@@ -8,7 +8,7 @@ tfs_lane,excepted_endpoints,0
 tfs_lane,exceptions,7
 tfs_lane,hold_slack_ns,0.00143
 tfs_lane,period_ns,0.943
-tfs_lane,power_mw,58.4818
+tfs_lane,power_mw,58.4813
 tfs_lane,setup_slack_ns,0.001862
 tfs_lane,synth_cells,51526
 tfs_lane,timed_endpoints,72560

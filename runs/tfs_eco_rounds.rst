@@ -1,0 +1,145 @@
+Repair rounds on the routed lane and top
+=========================================
+
+Lane route 6 and top route 12 left the top's sign-off with three misses that the
+layout, not the RTL, calls for (``runs/tfs_top_signoff.rst``): setup at SS at the eight
+lanes' ``stk_tready`` pins (-11.9 to -34.1 ps), setup into ``u_spine.relay_rst_n[1]``
+(-1.3 ps) and slew over 0.32 ns at ten pins. A sample of the DRC deck's windows on the
+top (eight windows of the stopped run in ``build/signoff/top-drc``) showed a fourth: 588
+markers of ``V6.S.1-2-3`` a window, V6 cuts 34 nm apart where the deck asks for 45 nm.
+Both rounds are scripted stages on the routed databases (``make lane-eco``, ``make
+top-eco``) and part of ``make signoff``.
+
+Cause of the stk_tready miss
+----------------------------
+
+The lane's own run met the pin's budget (532 ps) with 19.9 ps to spare at the egress
+clock gate ``u_stackbuf.u_out_gate.u_icg``. The top times the lane's setup arc at that
+pin against a launch from a top register's clock, which shares no clock path with the
+lane's, so the 5% derates act on both trees in full. Read from the lane's sign-off
+parasitics in OpenSTA (``report_checks -format full_clock_expanded``, route 6, SS)::
+
+    stk_tready (in)                   44.6 ps   the pin's wire, 110 um down to the logic
+    input194  BUFx12f_ASAP7_75t_SL    24.1
+    _45449_   NOR2x2_ASAP7_75t_SL      9.3
+    _45450_   AO21x2_ASAP7_75t_SL     34.9
+    _45451_   INVx6_ASAP7_75t_SL      13.8
+    u_out_gate.u_icg/ENA              21.8 ps of wire, 104 um back up; slew 71 ps
+    gate clocked at 1205.9 - 943 ps   on the macro tree, 140 ps before the registers
+    library setup time                75.0 ps (ICGx1_ASAP7_75t_R at 71 ps of slew)
+    slack                            +19.9 ps
+
+The next endpoints from the pin (``stk_tlast``, ``stk_tuser``) had +98 ps, so the gate
+alone set the arc that the top reads.
+
+Lane round (eco 5)
+------------------
+
+A first try (eco 4) moved the four cells of that path beside the gate (``_45449_``, ``_45450_``,
+``_45451_``, ``input194``, each within 0.4 um of its target after legalisation) and
+routed their eight nets again. The router's first pass took 25 minutes and 26 GB and
+left 643 markers; after two more passes 613 remained, all of them metal spacing on M1
+(235) and M2 (378), which the route of route 6 (0 markers) did not have. The round was
+stopped (``build/lane-eco8.log``) without a database; its cause was not found.
+
+The round that stands changes no wire. Two cells take another threshold voltage of the
+same layout:
+
+- ``u_stackbuf.u_out_gate.u_icg`` from ``ICGx1_ASAP7_75t_R`` to ``ICGx1_ASAP7_75t_SL``,
+  whose setup at 71 ps of data slew is 41 ps in place of 75 ps;
+- ``clkbuf_leaf_15_clk``, the buffer that clocks that gate, from ``BUFx8_ASAP7_75t_L`` to
+  ``BUFx8_ASAP7_75t_R``, which clocks the gate about 12 ps later at SS. Its other branch
+  is the coarse peak's three clock gates.
+
+A what-if in OpenSTA on route 6 with the sign-off parasitics (``replace_cell``; func
+mode) read before the round:
+
+==============================================  =========  =========  ================
+figure                                          route 6    gate SLVT  and buffer RVT
+==============================================  =========  =========  ================
+setup at the gate's enable, SS                  +19.9 ps   +53.8 ps   +66.0 ps
+hold at the gate's enable, SS                   +206.9 ps  +186.5 ps  n/a
+setup into the coarse peak's registers, SS      +75.2 ps   +75.2 ps   +59.6 ps
+hold into the coarse peak's registers, FF       +8.9 ps    +8.9 ps    +8.9 ps
+==============================================  =========  =========  ================
+
+The gate's clock output moves 11 ps earlier with the SLVT cell and about as much later
+with the RVT buffer, so the 133 registers behind it keep their clock. The round's
+finish report (``build/tfs_lane/eco/reports/6_finish.rpt``) reads +1.86 ps of setup,
+as route 6 did. The views written from it, one corner a session, give the pin's setup
+arc at SS as -99.8 ps, from -53.1 ps (46.7 ps easier for the top); its hold arc is
+unchanged (271.2 ps).
+
+Top round (eco 1)
+-----------------
+
+The round changes no signal wire either:
+
+- The via definition ``via6_7_544_36_1_8_66_66``, which pdngen placed 110,626 times in
+  the stacks from the M2 rails to the M7 straps, has eight 32 nm cuts 34 nm apart. It
+  now has seven cuts 45 nm apart over the same 494 nm, so its enclosures stand. The
+  lanes' own M6 to M7 arrays already had 48 nm.
+- Eight scan flip-flops whose QN drives a long wire (slew 0.32 to 0.333 ns at nine pins)
+  take ``SDFHx1_ASAP7_75t_SL`` in place of the LVT cell, and the reset relay buffer
+  ``wire20901`` takes ``BUFx16f_ASAP7_75t_SL``. A what-if at SS read the nine pins at
+  0.30 ns at most, and hold from the flip-flops at FF at +22.3 ps (from +38.0).
+- The slew of 0.368 ns at ``wire17259/A`` stays: 170 um of wire lie behind
+  ``wire20901``, and a buffer between would need a detailed route of the whole top.
+
+The round's finish report with the lane round's views (``build/tfs_top/eco``) reads
++7.65 ps of setup, from -39.1 ps on route 12.
+
+Sign-off of the rounds
+----------------------
+
+The lane, whole, on eco 5::
+
+    signoff run signoff/tfs_lane.toml -j 6 --record          (build/signoff/tfs_lane)
+    SIGNOFF PASS tfs_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +1.9 ps and hold +1.4 ps, 58.48 mW, the figures written to
+``runs/signoff.csv``.
+
+The top, whole, on eco 1 with the lanes of eco 5, started beside the lane's run::
+
+    signoff run signoff/tfs_top.toml -j 8 --record           (build/signoff/tfs_top)
+
+=============  ========  ===================================================================
+check          result    what it found
+=============  ========  ===================================================================
+slack          pass      every item; it fails only on its pending row, now removed. Setup
+                         +12.6 ps at SS (``u_lane4/stk_tready``, -34.1 on route 12), +15.5 ps
+                         into ``u_spine.relay_rst_n[1]`` (-1.3), +171.4 ps at FF; hold +11.5
+                         ps at SS and +9.5 ps at FF
+electrical     open      one pin over 0.32 ns, ``wire17259/A`` at 0.362 ns at SS, 0.361 at
+                         FF and 0.360 at TT, in every mode; the nine other pins of route 12
+                         pass
+power, ir      pass      but the lanes counted no power (0.46% and 0.43% of drop): the lanes'
+                         own run on the eco 5 layout had not ended when these checks ran
+clocks, sdc,   pass
+constrained,
+exceptions
+routing, lvs   pass      routing in 89 minutes with nothing else of this size beside it
+macros, grid,  pass
+placement,
+parasitics,
+corners
+logic and      pass      lock, size, structure, design, equiv, rtl, crossings, bench,
+function                 coverage, gatesim, mutants
+drc            none      stopped after 754 of the 1,040 windows, at the session's end
+=============  ========  ===================================================================
+
+The DRC deck's raw window reports that had finished carry no ``V6.S.1-2-3`` marker, where
+the eight windows of route 12 had 574 to 588 each. They list markers of other rules
+outside the stock set (GCUT.AUX.1, M4.W.5, M2.A.1, V1.M2.EN.2, M1.A.1, M3.A.1, M3.W.1),
+as the lane's passing run also does in its raw reports; sign-off counts only the markers
+that lie inside each window's own part, and that count was not reached.
+
+Open
+----
+
+- The slew at ``wire17259/A``: a buffer half way along its 170 um, which needs a detailed
+  route of the top (about three hours at eight threads from a global route, or a route of
+  the changed nets alone in a scratch session).
+- The DRC deck on the top to its end, and IR with the lanes counted after the V6 change.
+- Why the moved cells of eco 4 left 613 M1 and M2 spacing markers.

@@ -13,15 +13,16 @@ IEEE 1149.1 TAP.
 ![routed tfs_lane](runs/tfs_lane_route6_layout.png)
 
 The design is **not signed off**. The RTL, the bench and the reference model are
-complete and agree. The lane partition is routed to GDS with no DRC (route 6), and its
-whole sign-off run gives SIGNOFF PASS. The top level is routed to GDS around the eight
-lanes (route 12), with no violation left by the router. Its sign-off run without the DRC
-deck passes the logic checks (equivalence, RTL match, crossings, structure), the
-netlist simulations, placement, grid, macros, routing, LVS, clocks, constraints, power
-(477.7 mW) and IR (1.8996% against 1.9%), and misses on setup at SS by 34.1 ps at the
-lanes' `stk_tready` pins and on slew at ten pins of the core reset's wires. The DRC deck
-on the top was not run to its end; `signoff/pending` lists each open item with its
-cause.
+complete and agree. The lane partition is routed to GDS with no DRC (route 6) and
+finished by a repair round without new wires (eco 5: its egress clock gate takes the
+SLVT cell and that gate's clock buffer the RVT one); the lane's whole sign-off run on
+that round gives SIGNOFF PASS. The top level is routed to GDS around the eight lanes
+(route 12) and finished by a round without new wires (eco 1: the supply stacks' V6 arrays
+at the deck's cut spacing, nine cells at SLVT). Its whole sign-off run on that round
+passes every check it reached but two: slack is met in every mode and corner (setup
++12.6 ps at SS, hold +9.5 ps at FF), and slew at one pin of the core reset's wires stays
+over the limit (0.362 ns against 0.32 ns). The DRC deck had not reached its end on the
+top when the run was stopped. `signoff/pending` lists each open item with its cause.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
@@ -36,14 +37,14 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | lane utilisation | 53% | 53.0% in 147.96 x 294.84 um at placement, 56.0% routed | lane place 5 and route 6, `runs/tfs_lane_route.rst` |
 | lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.1 ps | lane place 5, `runs/tfs_lane_cts.rst` |
 | lane routed, DRC | none | 0 violations, 354 mm of wire | lane route 6, `runs/tfs_lane_route.rst` |
-| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps | `signoff run signoff/tfs_lane.toml` on route 6 (`build/signoff/lane_r6b`), `runs/tfs_lane_route.rst` |
+| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps; SIGNOFF PASS | `signoff run signoff/tfs_lane.toml --record` on lane eco 5 (`build/signoff/tfs_lane`), `runs/tfs_eco_rounds.rst`; route 6 alone read the same (`build/signoff/lane_r6b`) |
 | lane port registers' clock arrival | within 47 ps of their mean | within (clocks passes) | the same run |
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
 | top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), `runs/tfs_top_cts.rst` |
-| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire; the kit's deck not run to its end on the top | top route 12, `runs/tfs_top_cts.rst` |
-| top timing at sign-off | slack at least 0 in every mode and corner | setup -34.1 ps at SS in func and bist (the eight lanes' `stk_tready` and one more endpoint), hold met everywhere | `signoff run signoff/tfs_top.toml --only` all but drc, on route 12 (`build/signoff/tfs_top`), `runs/tfs_top_cts.rst` |
-| top slew at SS | at most 0.32 ns | 10 pins over, worst 0.368 ns at `wire17259/A` on the core reset's distribution | the same run |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire; the kit's deck reached 754 of 1,040 windows on top eco 1, no sign-off count | top route 12, `runs/tfs_top_cts.rst`; top eco 1, `runs/tfs_eco_rounds.rst` |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml` on top eco 1 with lane eco 5 (`build/signoff/tfs_top`, stopped in drc), `runs/tfs_eco_rounds.rst` |
+| top slew at SS | at most 0.32 ns | one pin over, 0.362 ns at `wire17259/A` on the core reset's distribution (route 12: ten pins, 0.368 ns) | the same run |
 | channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, `runs/tfs_top_place.rst` |
 | SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,343 of 534,008 cells) | `make metrics` on lane route 6 and top route 12 |
 | lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6 |
@@ -58,13 +59,16 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.30% (VDD, `u_lane0`) and 2.42% (VSS, `u_lane7`); lane 0.32%, the top's own 1.96% and 2.09%, its cells at a stated 0.2 toggles a cycle | `make ir` on lane route 6 and top route 12, `runs/ir.rst` |
 | flat timing across the levels | slack at least 0 | setup -5.1 ps and hold -2.8 ps at SS (the lanes' `stk_tready` into their egress and skid clock gates), met at FF | `make flat-timing` on top route 12 and lane route 6, `runs/flat_timing.rst` |
 
-The lane's whole sign-off run on route 6 gives SIGNOFF PASS, with every check
-passing that route 5 failed (parasitics, power, ir, slack, clocks, electrical). The
-repair round (`make lane-eco`) was not needed on route 6 and stands apart from `make
-signoff`. The top's sign-off run on route 12 (`runs/tfs_top_signoff.rst`) left out the
-DRC deck, which cuts the top into 1,040 windows (about nine hours on four cores), and
-the coverage and mutant runs, which CI makes on the same RTL. Items not signed off,
-each with its figure and cause, are listed in `signoff/pending`.
+The lane's whole sign-off run on route 6 gives SIGNOFF PASS, and so does its run on the
+repair round eco 5, from which the top's views and layout now come. Both repair rounds
+(`make lane-eco`, `make top-eco`) are part of `make signoff` and change no wire
+(`runs/tfs_eco_rounds.rst`). In the top's whole run on its round, power and IR passed
+while the lanes' own run on the new lane layout was still going, so they counted no power
+in the lanes (0.46% of drop): the drop with the lanes counted, 1.8996% against 1.9%, is
+from route 12 (`runs/tfs_top_signoff.rst`), and was not measured again after the round
+took one V6 cut in eight from the supply stacks. Coverage and mutants pass in that run
+too. Items not signed off, each with its figure and cause, are listed in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -103,7 +107,7 @@ signed off.
 | `make xprop` | the four-state Icarus simulation: no control output unknown after reset |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` on both levels |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages after placement, each from the database that the stage before left |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's stages, with the lane's views in `TOP_LANE_VIEWS` |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top's stages, with the lane's views in `TOP_LANE_VIEWS` and the lane's layout in `TOP_LANE_GDS` |
 | `make scan-sim`, `bist-sim`, `tap-sim`, `drift-loop` | the gate-level simulations and the drift loop count |
 | `make flat-timing`, `make ir`, `make metrics` | timing of both levels' netlists and parasitics together, static IR summed across the levels, SLVT share, utilisation and channels |
 
