@@ -21,8 +21,10 @@ that round gives SIGNOFF PASS. The top level is routed to GDS around the eight l
 at the deck's cut spacing, nine cells at SLVT). Its whole sign-off run on that round
 passes every check it reached but two: slack is met in every mode and corner (setup
 +12.6 ps at SS, hold +9.5 ps at FF), and slew at one pin of the core reset's wires stays
-over the limit (0.362 ns against 0.32 ns). The DRC deck had not reached its end on the
-top when the run was stopped. `signoff/pending` lists each open item with its cause.
+over the limit (0.362 ns against 0.32 ns); the DRC deck passes on the 1,040 windows it
+drew. The run fails `levels`, since the lane's own run on the same layout was still going
+when it began, and so its power and IR counted no power in the lanes. `signoff/pending`
+lists each open item with its cause.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
@@ -42,8 +44,8 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
 | top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), `runs/tfs_top_cts.rst` |
-| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire; the kit's deck reached 754 of 1,040 windows on top eco 1, no sign-off count | top route 12, `runs/tfs_top_cts.rst`; top eco 1, `runs/tfs_eco_rounds.rst` |
-| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml` on top eco 1 with lane eco 5 (`build/signoff/tfs_top`, stopped in drc), `runs/tfs_eco_rounds.rst` |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); the kit's deck passes on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) | top route 12, `runs/tfs_top_cts.rst`; whole sign-off run on top eco 1, `runs/tfs_eco_rounds.rst` |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 1 with lane eco 5 (`build/signoff/tfs_top`), `runs/tfs_eco_rounds.rst` |
 | top slew at SS | at most 0.32 ns | one pin over, 0.362 ns at `wire17259/A` on the core reset's distribution (route 12: ten pins, 0.368 ns) | the same run |
 | channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, `runs/tfs_top_place.rst` |
 | SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,343 of 534,008 cells) | `make metrics` on lane route 6 and top route 12 |
@@ -57,7 +59,7 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane route 6 and top route 12, `runs/gatesim.rst` |
 | BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane route 6 and top route 12, `runs/gatesim.rst` |
 | static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.30% (VDD, `u_lane0`) and 2.42% (VSS, `u_lane7`); lane 0.32%, the top's own 1.96% and 2.09%, its cells at a stated 0.2 toggles a cycle | `make ir` on lane route 6 and top route 12, `runs/ir.rst` |
-| flat timing across the levels | slack at least 0 | setup -5.1 ps and hold -2.8 ps at SS (the lanes' `stk_tready` into their egress and skid clock gates), met at FF | `make flat-timing` on top route 12 and lane route 6, `runs/flat_timing.rst` |
+| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold -2.6 ps at SS (hold: `stk1_tready` into lane 1's skid clock gate), met at FF, in every mode | `make flat-timing` on top eco 1 and lane eco 5 (`build/metrics-eco`); route 12 and route 6: -5.1 and -2.8 ps, `runs/flat_timing.rst` |
 
 The lane's whole sign-off run on route 6 gives SIGNOFF PASS, and so does its run on the
 repair round eco 5, from which the top's views and layout now come. Both repair rounds
