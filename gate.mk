@@ -2,8 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 GATE_THREADS ?= 4
 GATE_DIR ?= $(CURDIR)/build/gatesim
 GATE_TESTS = $(CURDIR)/tests/gate
-GATE_LANE ?= $(CURDIR)/build/tfs_lane/6_final.v
-GATE_TOP_FINAL ?= $(CURDIR)/build/tfs_top/6_final.v
+# the netlists after each level's repair round, which sign-off judges
+GATE_LANE ?= $(CURDIR)/build/tfs_lane/eco/6_final.v
+GATE_TOP_FINAL ?= $(CURDIR)/build/tfs_top/eco/6_final.v
 GATE_TOP_DB ?= $(CURDIR)/build/tfs_top/3_place.odb
 
 # the top's final netlist once it exists, else one written from its placed database

@@ -69,6 +69,25 @@ if {![regexp {^(BUFx[0-9a-z]+_ASAP7_75t)_L$} $leaf_master -> stem]} {
   utl::error FLW 966 "the gate's clock comes from [$leaf_inst getName] ($leaf_master), not an LVT buffer"
 }
 lappend swaps $leaf_inst $leaf_master ${stem}_R
+
+# The skid buffer's clock gate. Flat timing of both levels on the first rounds read its enable's
+# hold at SS as -2.6 ps in u_lane1 (4.0 and 6.2 ps in lanes 3 and 5): the path runs from the
+# top's stk_tready port through the lane's input buffer, an OR3 and an SLVT inverter to the
+# gate's delay cell. The lane's own run, with its port budget, leaves 63.5 ps of hold there at SS;
+# the top's wire brings stk_tready to the lane earlier against the lane's clock than that budget
+# assumes. The inverter takes the RVT cell of the same layout. A what-if in OpenSTA on lane eco 5
+# with sign-off's parasitics read the enable's hold 18.7 ps easier at SS and 5.4 ps at FF, and its
+# setup 27.7 ps harder at SS (58.3 ps left). The setup arc at stk_tready stays set by the egress
+# gate (31.7 ps at SS), so the view's setup arc does not move. The delay cell beside the gate
+# keeps its LVT cell: as RVT it would take the enable's setup to 37.5 ps, within 6 ps of the
+# egress gate's.
+set delay_name u_stackbuf.u_skid_gate.u_icg_enable_delay_0
+set delay [$block findInst $delay_name]
+if {$delay eq "NULL"} {
+  utl::error FLW 969 "$delay_name is not in the lane"
+}
+set enable_inst [[[[$delay findITerm A] getNet] getFirstOutput] getInst]
+lappend swaps $enable_inst INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R
 foreach {inst from to} $swaps {
   set master [$db findMaster $to]
   if {[[$inst getMaster] getName] ne $from || $master eq "NULL"} {

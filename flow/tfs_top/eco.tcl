@@ -1,6 +1,7 @@
-# A metal-only round on the routed top: the supply grid's via arrays between M6 and M7 get the
-# deck's cut spacing, and a few cells take the faster threshold voltage of the same layout. No
-# signal wire, cell outline or pin shape changes, so the routing stands as it is.
+# A repair round on the routed top: the supply grid's via arrays between M6 and M7 get the
+# deck's cut spacing, a few cells take the faster threshold voltage of the same layout, and one
+# buffer splits the core reset's longest relay wire. Only that buffer's two nets are routed
+# again; every other wire stands as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
@@ -54,8 +55,8 @@ utl::info FLW 972 "$mended via definitions of V6 mended"
 #   swap, and hold from them at FF 22.3 ps from 38.0);
 # - the core reset's relay buffer wire20901, the one RVT cell on the path that misses setup into
 #   u_spine.relay_rst_n[1] by 1.3 ps at SS.
-# The slew of 0.368 ns at wire17259/A stays: it comes from 170 um of wire behind wire20901, which
-# only a new buffer, and so a detailed route of the whole top, would mend.
+# The slew of 0.368 ns at wire17259/A comes from 170 um of wire behind wire20901, which a new
+# buffer mends, at the end of this round.
 set swaps {
   u_spine.stage_bist_fail[12]$_SDFF_PN0_ SDFHx1_ASAP7_75t_SL
   u_spine.stage_bist_fail[17]$_SDFF_PN0_ SDFHx1_ASAP7_75t_SL
@@ -81,6 +82,88 @@ foreach {name master_name} $swaps {
   $inst swapMaster $master
   utl::info FLW 975 "$name: [$old getName] becomes $master_name"
 }
+
+# The core reset's relay wire. wire20901 drives wire17259 over 168 um of M3 in the channel
+# between u_lane3 and u_lane4 (5.25 kOhm and 30 fF in sign-off's SS parasitics of eco 1), and the
+# slew at wire17259/A was 0.362 ns at SS, 0.360 at TT and 0.361 at FF against 0.32 ns: the
+# wire, not a corner's cells, sets it. A buffer half way along splits the wire in two, each half
+# about a quarter of the whole's delay. Only its two nets are routed, alone. On eco 2 the router
+# left one M3 short after its first pass over them and none after the second (about a minute
+# each), both halves again on M3 (84 and 83 um), and the round's finish report read 110 ps of
+# slew at wire17259/A at SS, with the worst setup slack unchanged at +7.65 ps.
+source [file join [file dirname [info script]] route_alone.tcl]
+set db [ord::get_db]
+set load [$block findInst wire17259]
+if {$load eq "NULL"} {
+  utl::error FLW 976 "the relay buffer wire17259 is not in the top"
+}
+set load_pin [$load findITerm A]
+set relay_net [$load_pin getNet]
+set driver [[$relay_net getFirstOutput] getInst]
+if {[$driver getName] ne "wire20901" || [llength [$relay_net getITerms]] != 2} {
+  utl::error FLW 977 "[$relay_net getName] is not the relay wire from wire20901 to wire17259 alone"
+}
+remove_fillers
+set before_places {}
+foreach inst [$block getInsts] {
+  dict set before_places [$inst getName] [$inst getLocation]
+}
+set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] reset_relay_split]
+lassign [$driver getLocation] driver_x driver_y
+lassign [$load getLocation] load_x load_y
+$buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+$buffer setPlacementStatus PLACED
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ne $buffer && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$inst ne $buffer && [dict get $before_places $name] ne [$inst getLocation]} {
+    utl::error FLW 978 "$name moved in the buffer's legalisation"
+  }
+}
+utl::info FLW 979 "reset_relay_split placed at [$buffer getLocation], from wire20901 at\
+  $driver_x $driver_y and wire17259 at $load_x $load_y"
+set split_net [odb::dbNet_create $block reset_relay_split_net]
+$split_net setSigType [$relay_net getSigType]
+$load_pin disconnect
+$load_pin connect $split_net
+[$buffer findITerm A] connect $relay_net
+[$buffer findITerm Y] connect $split_net
+global_connect
+odb::dbWire_destroy [$relay_net getWire]
+
+# the two nets routed alone in a session of their own from a DEF of this database, without the
+# fill cells, whose outlines hold no metal but the rails
+set ::env(ROUTE_DEF) $::env(ECO_RESULTS)/eco_split.def
+set ::env(ROUTE_ROUTED_DEF) $::env(ECO_RESULTS)/eco_split_routed.def
+set ::env(ROUTE_NETS) [list [$relay_net getName] [$split_net getName]]
+set ::env(ROUTE_DRC) $::env(REPORTS_DIR)/eco_route_drc.rpt
+set wiring $::env(ECO_RESULTS)/eco_split_wiring.txt
+write_def $::env(ROUTE_DEF)
+file delete -force $::env(ROUTE_ROUTED_DEF) $wiring
+exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] route_alone_session.tcl] \
+  >& $::env(LOG_DIR)/eco_route_alone.log
+exec python3 [file join [file dirname [info script]] def_wiring.py] $::env(ROUTE_ROUTED_DEF) \
+  {*}$::env(ROUTE_NETS) > $wiring
+set copied [route_alone::load_wiring $wiring]
+if {$copied != 2} {
+  utl::error FLW 988 "$copied nets' wiring came back from the route, not 2"
+}
+utl::info FLW 989 "the wiring of $::env(ROUTE_NETS) copied from the route"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 
 orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -1,0 +1,163 @@
+# Detailed routing of a few nets alone on a routed database. The router rips up and reroutes the
+# wires near any net it routes, the clock trunks too, and its first pass covers the whole die
+# however small the change (40 minutes on the top). Here every other signal net is held as a
+# special net for the time of the route, with each shape of its wiring copied into a special
+# wire, so that the router sees those shapes as fixed metal of their nets and routes only the
+# nets named; it reads a special net's special wires alone. The route runs in a session of its
+# own from a DEF of the database: on a database that already holds the router's access points
+# it stops while writing its own (free(): invalid pointer in dbITerm::setAccessPoint). The
+# routed nets' wiring comes back from that session's DEF (def_wiring.py) path by path.
+namespace eval route_alone {}
+
+# a wire shape as the router reads it back: a segment's rectangle with truncated ends, a via at
+# its origin
+proc route_alone::hold_net {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $itr begin $wire
+  set count 0
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+      } else {
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        # the direction is the enumeration of dbSBox: 1 horizontal, 2 vertical
+        set direction [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+        odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 STRIPE $direction
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+proc route_alone::route {net_names drc_report} {
+  set block [ord::get_db_block]
+  set routed {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 980 "net $name to route alone is not a signal net of the block"
+    }
+    dict set routed $name 1
+  }
+  set held {}
+  set shapes 0
+  set special 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      incr special
+      continue
+    }
+    if {[dict exists $routed [$net getName]]} {
+      continue
+    }
+    incr shapes [route_alone::hold_net $net]
+    # the router reads the guides of every net that has them, and those of a held net, from the
+    # global route of the whole top, no longer lead to its pins as the router sees them; a routed
+    # net needs them no more
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+  }
+  utl::info FLW 981 "[llength $held] nets held as special, $shapes shapes copied, $special special\
+    already; routing [llength $net_names] nets alone"
+
+  global_route -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report r]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "*violation type*" $line]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  if {$markers > 0} {
+    utl::error FLW 990 "$markers markers of the router remain on the nets routed alone ($drc_report)"
+  }
+
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+  foreach name $net_names {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      utl::error FLW 982 "net $name has no wire after its route"
+    }
+  }
+  utl::info FLW 983 "held nets restored, their own wiring unchanged"
+}
+
+# the wiring that def_wiring.py read from the routed DEF, one net a line, on nets of the same
+# names that have none
+proc route_alone::load_wiring {file_name} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set in [open $file_name r]
+  set count 0
+  while {[gets $in line] >= 0} {
+    lassign $line name ops
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      utl::error FLW 985 "net $name is not in the database, or already has a wire"
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach op $ops {
+      set args [lrange $op 1 end]
+      switch [lindex $op 0] {
+        path {
+          lassign $args layer_name type
+          $encoder newPath [$tech findLayer $layer_name] $type
+        }
+        point {
+          # addPoint would read a third value as a property, not an extension
+          if {[llength $args] != 2} {
+            utl::error FLW 991 "net $name: point $args has an extension, which is not copied"
+          }
+          $encoder addPoint {*}$args
+        }
+        via {
+          set via_name [lindex $args 0]
+          set via [$tech findVia $via_name]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } else {
+            set via [$block findVia $via_name]
+            if {$via eq "NULL"} {
+              utl::error FLW 986 "net $name: via $via_name is in neither the technology nor the block"
+            }
+            $encoder addVia $via
+          }
+        }
+        rect { $encoder addRect {*}$args }
+      }
+    }
+    $encoder end
+    incr count
+  }
+  close $in
+  return $count
+}
