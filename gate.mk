@@ -49,6 +49,7 @@ $(GATE_DIR)/tfs_top_place.v: $(GATE_TOP_DB) $(GATE_TESTS)/write_netlist.tcl
 gate-netlist: $(GATE_TOP)
 
 $(GATE_DIR)/chains.txt: $(GATE_TESTS)/chains.py $(GATE_LANE) $(GATE_TOP)
+	mkdir -p $(@D)
 	python3 $< --lane $(GATE_LANE) --top $(GATE_TOP) --out $@
 
 # scan shift

@@ -101,6 +101,29 @@ out (``diff`` with the ``TAPCELL`` lines removed is empty)::
 Each scan chain ran with two seeds, and the whole set took 41 minutes on four threads,
 most of it in building the top's simulations.
 
+Lane eco 6 and top eco 2
+------------------------
+
+The same simulations on the netlists of the repair rounds, which the targets now read by
+default (``build/tfs_lane/eco/6_final.v`` and ``build/tfs_top/eco/6_final.v``): the lane
+with its three cells of other threshold voltages, the top with its nine and the buffer
+``reset_relay_split`` on the core reset's relay wire (``make scan-sim bist-sim tap-sim
+drift-loop GATE_THREADS=4 GATE_DIR=build/gatesim14``, 45 minutes)::
+
+    PASS scan-sim lane: 4 chains, 11228 flip-flops, every bit out after its chain's length
+    PASS scan-sim top: 34 chains, 94391 flip-flops, every bit out after its chain's length
+    PASS bist-sim lane: done in 2565 core cycles, no fail flag
+    PASS bist-sim lane: done in 2565 core cycles, fail flags 200 as planted
+    PASS bist-sim top: done in 2565 core cycles, no fail flag
+    PASS bist-sim top: done in 2565 core cycles, fail flags 0000010000000000000000 as planted
+    PASS tap-sim: IDCODE, BYPASS and trst_n with tck stopped, tdo moving only on falling tck
+    PASS drift-loop rtl: 16 cycles at most over 24 fits, limit 32
+    PASS drift-loop gate: 16 cycles at most over 24 fits, limit 32
+
+A first start in that new folder stopped at once: the rule that writes the chain table
+did not make its folder, which only an existing ``build/gatesim`` had hidden. It makes
+it now.
+
 Limits
 ------
 

@@ -32,6 +32,7 @@ tfs_lane  route 6  GDS           +1.9      0           +1.4       0         0   
 tfs_lane  eco 3    ECO repair    -64.3     -64.3       +1.4       n/a       failed  n/a          n/a         tfs_top_cts.rst
 tfs_lane  eco 4    ECO route     n/a       n/a         n/a        n/a       613     n/a          n/a         tfs_eco_rounds.rst
 tfs_lane  eco 5    GDS (swaps)   +1.9      0           +1.4       n/a       0       56.0%        24,082      tfs_eco_rounds.rst
+tfs_lane  eco 6    GDS (swaps)   +1.9      0           +1.3       n/a       0       56.0%        24,082      tfs_eco_rounds.rst
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
 
 Runs of the top
@@ -59,4 +60,5 @@ cts 12    tree (trunk)      -73.3     -1,250      +9.0       --        --     n/
 grt 12    global route      -85.5     -660        +12.4      0         --     n/a          Top level clock tree
 route 12  GDS               -39.1     -237        +6.9       0         0      4,945        Top level sign-off on route 12
 eco 1     GDS (no wire)     +7.7      0           n/a        --        --     4,945        Repair rounds on the routed lane and top
+eco 2     GDS (2 nets)      +7.7      0           +6.9       --        0      4,945        Repair rounds on the routed lane and top
 ========  ================  ========  ==========  =========  ========  =====  ===========  ===========================

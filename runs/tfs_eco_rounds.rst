@@ -143,6 +143,86 @@ sessions): setup +4.2 ps at SS (-5.1 on route 12), hold -2.6 ps at SS in every m
 (``stk1_tready`` into lane 1's skid clock gate, -2.8 before), and +1.4 ps of hold and
 +172.1 ps of setup at FF.
 
+Second rounds (lane eco 6, top eco 2)
+-------------------------------------
+
+The first rounds left two misses: flat hold at the lanes' skid clock gate and the slew at
+``wire17259/A``. The second rounds are the same scripted stages (``make lane-eco``,
+``make top-eco``) with one edit more each.
+
+Lane eco 6. Flat timing on the first rounds read, at SS in every mode::
+
+    u_lane1/u_stackbuf.u_skid_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  853.13  850.53   -2.60 (VIOLATED)
+    u_lane3/u_stackbuf.u_skid_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  846.78  850.82    4.04 (MET)
+    u_lane5/u_stackbuf.u_skid_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  844.31  850.50    6.18 (MET)
+    u_lane1/u_stackbuf.skid_valid$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  795.25  805.24    9.98 (MET)
+
+The path runs from the top's ``stk1_tready`` port through the top's input buffer, the
+lane's ``input194`` (``BUFx12f_ASAP7_75t_SL``), ``_85555_`` (``OR3x1_ASAP7_75t_R``),
+``_85556_`` (``INVx1_ASAP7_75t_SL``, 78.5 ps of slew into 9.4 fF) and the gate's delay cell
+``u_stackbuf.u_skid_gate.u_icg_enable_delay_0`` (``HB1xp67_ASAP7_75t_L``). The lane's own
+run, with its port budget, leaves 63.5 ps of hold there at SS; the top's wire brings the
+port's edge earlier against the lane's clock than the budget assumes, which no check of
+either level compares. A what-if in OpenSTA on lane eco 5 with the lane's sign-off
+parasitics (``replace_cell``, the flow's constraints, SS and FF loaded):
+
+=================================================  =========  ===============  ==================
+figure                                             eco 5      ``_85556_`` RVT  and delay cell RVT
+=================================================  =========  ===============  ==================
+hold at the skid gate's enable, SS                 +63.5 ps   +82.2 ps         +95.3 ps
+hold at the skid gate's enable, FF                 +29.0 ps   +34.4 ps         +39.1 ps
+setup at the skid gate's enable, SS                +86.0 ps   +58.3 ps         +37.5 ps
+setup at the egress gate's enable, SS (the arc)    +31.7 ps   +31.7 ps         +31.7 ps
+hold at ``skid_valid``, SS                         +74.9 ps   +74.9 ps         +74.9 ps
+=================================================  =========  ===============  ==================
+
+The inverter alone takes the RVT cell of the same layout; the delay cell stays LVT, so
+that the skid gate's setup stays 26.6 ps away from the egress gate's, which sets the
+view's setup arc. The round changes no wire and skips the router. Its finish report reads
++1.86 ps of setup, as eco 5 did. The views written from it, one corner a session, keep
+the setup arc at ``stk_tready`` (-99.8 ps at SS, -44.7 ps at FF) and ease the hold arc
+from 271.2 to 263.2 ps at SS (rise) and from 157.7 to 156.4 ps at FF; the next hold
+endpoint, ``skid_valid``, now sets it.
+
+Flat timing with the lane of eco 6 and the top of eco 1 (``make flat-timing
+METRICS_DIR=build/metrics-eco6`` with the lane's eco 6 netlist and the parasitics of the
+lane's sign-off run on eco 5, whose wires eco 6 keeps): ``FLAT TIMING PASS: 6 of 6
+sessions, 0 failures``; setup +4.2 ps and hold +10.0 ps at SS (``u_lane1``'s
+``skid_valid``), hold +1.4 ps and setup +172.1 ps at FF, in every mode.
+
+Top eco 2. ``wire20901`` drives ``wire17259`` over 168 um of M3 in the 10.15 um channel
+between ``u_lane3`` and ``u_lane4``; the sign-off parasitics of eco 1 give that net one
+resistance of 5,254.9 ohm out of 5,489.8 and 30.3 fF, so the slew at the far pin (0.362 ns
+at SS, 0.360 at TT, 0.361 at FF) is the wire's, and no cell swap mends it. The round adds
+``reset_relay_split`` (``BUFx12f_ASAP7_75t_SL``) half way along, legalised with every other
+cell locked (it landed at 647.676, 218.970 um, nothing else moved), and routes only its two
+nets.
+
+The router cannot route two nets alone on the routed top: its first pass covers the whole
+die (40 minutes on route 12) and rips up wires near the nets it routes. The stage therefore
+holds every other signal net (34,894 nets, 601,828 shapes) as special wiring for the time
+of the route (``flow/tfs_top/route_alone.tcl``). The first try ran the router in the
+round's own session and stopped as it wrote its access points back::
+
+    free(): invalid pointer
+     8# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     9# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+since the routed database already holds the access points of route 12. The route now
+runs in a session of its own from a DEF of the database without fill
+(``route_alone_session.tcl``), and the two nets' wiring comes back from that session's
+DEF (``def_wiring.py``), path by path. An earlier try also stopped on the global route's
+stored guides of the held nets (``DRT-0218 Guide is not connected to design``); held nets
+now lose their guides, which a routed net needs no more. The router::
+
+    [INFO DRT-0199]   Number of violations = 1.      (first pass, a short on M3)
+    [INFO DRT-0199]   Number of violations = 0.      (second pass)
+
+about a minute a pass, both halves again on M3 (84 and 83 um). The round's finish report
+(``build/tfs_top/eco/reports/6_finish.rpt``, the flow's own extraction, with the views of
+lane eco 6) reads +7.65 ps of setup, as eco 1 did, and 110 ps of slew at
+``wire17259/A``.
+
 Open
 ----
 
