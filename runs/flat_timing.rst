@@ -162,3 +162,28 @@ With the final top
 (``build/signoff/tfs_lane`` and ``build/signoff/tfs_top``: ``layout/final.v`` and
 ``parasitics/SS.spef`` and ``FF.spef`` of each), with propagated clocks; the port
 budgets then count from the mean arrival of the whole flat tree.
+
+On the second repair rounds
+---------------------------
+
+Lane eco 6 and top eco 2, from the two levels' whole sign-off runs of those rounds, whose
+layouts and parasitics were copied aside while the top's run went on (``make flat-timing
+METRICS_DIR=build/metrics-eco2 LANE_SIGNOFF=build/lane-eco6-signoff
+TOP_SIGNOFF=build/top-eco2-signoff METRICS_THREADS=4``):
+
+=====  ======  =========  ==========  ========  ========  ==============  =============
+mode   corner  setup WNS  setup TNS   hold WNS  hold TNS  setup, across   hold, across
+=====  ======  =========  ==========  ========  ========  ==============  =============
+func   SS      +4.2       0           +10.0     0         +40.9           +10.0
+func   FF      +172.1     0           +1.4      0         +172.1          +5.3
+shift  SS      +1,515.2   0           +10.0     0         +5,062.4        +10.0
+shift  FF      +1,818.0   0           +1.4      0         +5,276.0        +5.3
+bist   SS      +4.2       0           +10.0     0         +40.9           +10.0
+bist   FF      +172.1     0           +1.4      0         +172.1          +5.3
+=====  ======  =========  ==========  ========  ========  ==============  =============
+
+``FLAT TIMING PASS: 6 of 6 sessions, 0 failures``. The hold miss of the first rounds at
+``u_lane1``'s skid clock gate (-2.6 ps) is gone with the lane's RVT inverter; the worst
+hold at SS is now ``u_lane1/u_stackbuf.skid_valid`` (+10.0 ps), and at FF the lane's own
+``skid_data[67]`` (+1.4 ps, as in the lane's own run). The buffer on the top's reset relay
+wire leaves setup as it was (+4.2 ps at SS).
