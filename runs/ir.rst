@@ -134,3 +134,15 @@ With the final top
 the final databases, the TT SPEFs and the lane's activity. ``TOP_ACTIVITY`` takes an
 activity file of the top's workload, in the form of the lane's, once the top's sign-off
 has written one.
+
+On the repair rounds
+--------------------
+
+Not measured again. A run on the sign-off layouts of lane eco 6 and top eco 2 (``make ir
+METRICS_DIR=build/metrics-eco2-ir``, two threads) was started beside the top's whole
+sign-off run; its top session held 9.8 GB after 22 minutes, the machine ran out of memory,
+and the kernel stopped the sign-off run's own process (20 GB), not this one. The IR run was
+then stopped so that the sign-off run could start again alone, and gave no figure. The
+figures above stay those of route 12. The rounds changed the top's supply grid (one V6 cut
+in eight fewer in the stacks from M2 to M7), which this check has not read; sign-off's own
+IR of the top, which counts each lane's run, is in ``runs/tfs_eco_rounds.rst``.

@@ -223,14 +223,64 @@ about a minute a pass, both halves again on M3 (84 and 83 um). The round's finis
 lane eco 6) reads +7.65 ps of setup, as eco 1 did, and 110 ps of slew at
 ``wire17259/A``.
 
+Sign-off of the second rounds
+-----------------------------
+
+The lane, whole, on eco 6::
+
+    signoff run signoff/tfs_lane.toml -j 6 --record --out build/signoff/tfs_lane
+    SIGNOFF PASS tfs_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +1.9 ps (SS, inside the resampler) and hold +1.4 ps (FF, ``skid_data[67]``),
+slew at most 0.314 ns, 58.48 mW and 0.27% of drop on each rail; the 14 figures it wrote to
+``runs/signoff.csv`` equal those of eco 5.
+
+The top, whole, on eco 2 with the lanes of eco 6, started once the lane's run had ended
+(``signoff run signoff/tfs_top.toml -j 10 --record``). The kernel stopped it 50 minutes
+in, out of memory (``Out of memory: Killed process ... (python3) ... anon-rss:20394948kB``),
+while the project's own IR session (9.8 GB) and two flat-timing sessions ran beside it.
+Those were stopped or let end, and the run started again alone at ``-j 12``
+(``build/top-signoff16.log``). Its lines at this record's writing:
+
+=============  ========  ===================================================================
+check          result    what it found
+=============  ========  ===================================================================
+electrical     pass      19 of 19: no pin over 0.32 ns in any mode or corner; the worst is
+                         ``_20672_/A`` at 0.316 ns at SS (``wire17259/A`` was 0.362 ns)
+slack          pass      54 of 54: setup +12.6 ps at SS (``u_lane4/stk_tready``), hold
+                         +11.5 ps at SS and +9.5 ps at FF, setup +171.4 ps at FF
+power          pass      each lane counted with the 58.48 mW of its own run
+lvs, grid,     pass
+macros,
+placement,
+parasitics,
+corners
+clocks, sdc,   pass
+constrained,
+exceptions
+logic and      pass      lock, size, structure, design, equiv, rtl, crossings, bench,
+function                 coverage, gatesim, mutants
+ir, routing,   not yet   running; the DRC deck had drawn about 120 of its 1,040 windows
+drc                      after 20 minutes
+levels, goals, not yet   judged at the run's end
+record
+=============  ========  ===================================================================
+
+The run of the first rounds took 188 minutes for the deck at eight jobs. The machine has
+room for one such run at a time and nothing of size beside it: the top's IR in sign-off
+holds about 20 GB.
+
+Before the top's run, ``levels``, ``power`` and ``ir`` ran alone on top eco 1 with the
+lane's run of eco 5 ended (``--only levels,power,ir --out build/signoff/top-levels13``):
+power 477.7 mW with each lane at 58.48 mW; drop 1.8146% on VDD at ``u_lane0`` and 1.8996%
+on VSS at ``u_lane7``, against 1.9%; levels passed its lane item and failed only on the
+stale pending row, which went.
+
 Open
 ----
 
-- The slew at ``wire17259/A``: a buffer half way along its 170 um, which needs a detailed
-  route of the top (about three hours at eight threads from a global route, or a route of
-  the changed nets alone in a scratch session).
-- levels, power and ir on the top again, now that the lane's run has ended, for IR with
-  the lanes counted after the V6 change.
-- Flat hold at the skid clock gate (-2.6 ps at SS): the skid path's own cells
-  (``_85556_``, the enable's delay cell) at a slower threshold voltage in the lane.
+- The top's whole sign-off run on eco 2 with lane eco 6 has to end: ``drc``, ``routing``,
+  ``ir``, ``levels`` and ``record`` were still running or due when this record was
+  written. It needs the machine to itself for about three hours.
+- The project's own IR check on the rounds (see ``runs/ir.rst``).
 - Why the moved cells of eco 4 left 613 M1 and M2 spacing markers.

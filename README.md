@@ -14,17 +14,18 @@ IEEE 1149.1 TAP.
 
 The design is **not signed off**. The RTL, the bench and the reference model are
 complete and agree. The lane partition is routed to GDS with no DRC (route 6) and
-finished by a repair round without new wires (eco 5: its egress clock gate takes the
-SLVT cell and that gate's clock buffer the RVT one); the lane's whole sign-off run on
-that round gives SIGNOFF PASS. The top level is routed to GDS around the eight lanes
-(route 12) and finished by a round without new wires (eco 1: the supply stacks' V6 arrays
-at the deck's cut spacing, nine cells at SLVT). Its whole sign-off run on that round
-passes every check it reached but two: slack is met in every mode and corner (setup
-+12.6 ps at SS, hold +9.5 ps at FF), and slew at one pin of the core reset's wires stays
-over the limit (0.362 ns against 0.32 ns); the DRC deck passes on the 1,040 windows it
-drew. The run fails `levels`, since the lane's own run on the same layout was still going
-when it began, and so its power and IR counted no power in the lanes. `signoff/pending`
-lists each open item with its cause.
+finished by repair rounds that add no wire (eco 6: its egress clock gate at SLVT, that
+gate's clock buffer at RVT, and the skid clock gate's enable inverter at RVT); the lane's
+whole sign-off run on eco 6 gives SIGNOFF PASS. The top level is routed to GDS around the
+eight lanes (route 12) and finished by a repair round (eco 2: the supply stacks' V6 arrays
+at the deck's cut spacing, nine cells at SLVT, and a buffer half way along the core
+reset's longest relay wire, whose two nets alone were routed again). Flat timing of both
+levels passes in every mode and corner. The top's whole sign-off run on eco 2 had passed
+every check it had reached when this was written, slack (setup +12.6 ps at SS, hold
++9.5 ps at FF) and slew (0.316 ns at most against 0.32) among them, but its DRC deck,
+routing, IR, levels and record checks had not ended, so the top has no verdict on these
+rounds. `signoff/pending` holds no row of sign-off's: every item that the last runs judged
+passed; its one row of the project's own names the top's unfinished run.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
@@ -35,18 +36,18 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | planes a lane accepts, sustained | one every 256 cycles (plane_cycles_over_rate at most 1) | 256.00 cycles a plane, 20 MACs | bench `workload`, `signoff --only bench`, commit 7e40134 |
-| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the routed top's netlist | `make drift-loop`, top route 12, `runs/gatesim.rst` |
+| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the repaired top's netlist | `make drift-loop`, top eco 2, `runs/gatesim.rst` |
 | lane utilisation | 53% | 53.0% in 147.96 x 294.84 um at placement, 56.0% routed | lane place 5 and route 6, `runs/tfs_lane_route.rst` |
 | lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.1 ps | lane place 5, `runs/tfs_lane_cts.rst` |
 | lane routed, DRC | none | 0 violations, 354 mm of wire | lane route 6, `runs/tfs_lane_route.rst` |
-| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps; SIGNOFF PASS | `signoff run signoff/tfs_lane.toml --record` on lane eco 5 (`build/signoff/tfs_lane`), `runs/tfs_eco_rounds.rst`; route 6 alone read the same (`build/signoff/lane_r6b`) |
+| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps; SIGNOFF PASS | `signoff run signoff/tfs_lane.toml --record` on lane eco 6 (`build/signoff/tfs_lane`), `runs/tfs_eco_rounds.rst`; eco 5 and route 6 alone read the same |
 | lane port registers' clock arrival | within 47 ps of their mean | within (clocks passes) | the same run |
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
 | top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), `runs/tfs_top_cts.rst` |
-| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); the kit's deck passes on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) | top route 12, `runs/tfs_top_cts.rst`; whole sign-off run on top eco 1, `runs/tfs_eco_rounds.rst` |
-| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 1 with lane eco 5 (`build/signoff/tfs_top`), `runs/tfs_eco_rounds.rst` |
-| top slew at SS | at most 0.32 ns | one pin over, 0.362 ns at `wire17259/A` on the core reset's distribution (route 12: ten pins, 0.368 ns) | the same run |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and has not ended on eco 2 | top route 12, `runs/tfs_top_cts.rst`; whole sign-off runs on top eco 1 and eco 2, `runs/tfs_eco_rounds.rst` |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 2 with lane eco 6 (`build/signoff/tfs_top`), `runs/tfs_eco_rounds.rst` |
+| top slew | at most 0.32 ns | every pin within at SS, TT and FF; worst 0.316 ns at `_20672_/A` at SS (`wire17259/A`: 0.362 ns on eco 1, split by a buffer on eco 2) | the same run |
 | channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, `runs/tfs_top_place.rst` |
 | SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,343 of 534,008 cells) | `make metrics` on lane route 6 and top route 12 |
 | lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6 |
@@ -56,21 +57,21 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | mutants | 26 of 30, 14 of 20 in control | top 30 and 20 with the coupling-fault march (a survivor in lane 7's March sequencer before it) | `signoff --only mutants` on the top |
 | routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on random cycles | `signoff --only structure,rtl` on route 5 |
 | control outputs after reset, four-state | none unknown | none unknown | `make xprop`, commit 4bffd8b |
-| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane route 6 and top route 12, `runs/gatesim.rst` |
-| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane route 6 and top route 12, `runs/gatesim.rst` |
-| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.30% (VDD, `u_lane0`) and 2.42% (VSS, `u_lane7`); lane 0.32%, the top's own 1.96% and 2.09%, its cells at a stated 0.2 toggles a cycle | `make ir` on lane route 6 and top route 12, `runs/ir.rst` |
-| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold -2.6 ps at SS (hold: `stk1_tready` into lane 1's skid clock gate), met at FF, in every mode | `make flat-timing` on top eco 1 and lane eco 5 (`build/metrics-eco`); route 12 and route 6: -5.1 and -2.8 ps, `runs/flat_timing.rst` |
+| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane eco 6 and top eco 2, `runs/gatesim.rst` |
+| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane eco 6 and top eco 2, `runs/gatesim.rst` |
+| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.30% (VDD, `u_lane0`) and 2.42% (VSS, `u_lane7`) on route 12; lane 0.32%, the top's own 1.96% and 2.09%, its cells at a stated 0.2 toggles a cycle. Not run again on the repair rounds (a start beside the top's sign-off run took memory that the run then lacked, and was stopped); sign-off's own IR on the rounds is in the row below | `make ir` on lane route 6 and top route 12, `runs/ir.rst` |
+| static IR at sign-off | lane at most 0.5%, top at most 1.9% per rail (the specification's bars in `signoff`) | lane 0.265% and 0.275% (eco 6); top 1.8146% and 1.8996% (eco 1 with the lanes counted) | lane: the whole run on eco 6; top: `build/signoff/top-levels13` |
+| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF, in every mode; FLAT TIMING PASS | `make flat-timing` on the sign-off runs of top eco 2 and lane eco 6 (`build/metrics-eco2`), `runs/flat_timing.rst`; the first rounds read -2.6 ps of hold |
 
-The lane's whole sign-off run on route 6 gives SIGNOFF PASS, and so does its run on the
-repair round eco 5, from which the top's views and layout now come. Both repair rounds
-(`make lane-eco`, `make top-eco`) are part of `make signoff` and change no wire
-(`runs/tfs_eco_rounds.rst`). In the top's whole run on its round, power and IR passed
-while the lanes' own run on the new lane layout was still going, so they counted no power
-in the lanes (0.46% of drop): the drop with the lanes counted, 1.8996% against 1.9%, is
-from route 12 (`runs/tfs_top_signoff.rst`), and was not measured again after the round
-took one V6 cut in eight from the supply stacks. Coverage and mutants pass in that run
-too. Items not signed off, each with its figure and cause, are listed in
-`signoff/pending`.
+The lane's whole sign-off runs on route 6, eco 5 and eco 6 each give SIGNOFF PASS; the
+top's views and layout come from eco 6. The repair rounds (`make lane-eco`, `make
+top-eco`) are part of `make signoff` (`runs/tfs_eco_rounds.rst`). Sign-off's own IR of the
+top, with each lane counted at its run's 58.48 mW, read 1.8146% (VDD) and 1.8996% (VSS)
+against 1.9% on top eco 1 (`--only levels,power,ir`, `build/signoff/top-levels13`); eco 2
+adds one buffer and two nets to that layout, and its IR check had not ended. The top's
+whole run on eco 2 needs the machine to itself: a first start beside the project's own
+IR and flat-timing runs was stopped by the kernel for want of memory. Items not signed
+off, each with its figure and cause, go in `signoff/pending`.
 
 ## RTL freeze
 
