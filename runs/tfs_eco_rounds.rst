@@ -260,8 +260,10 @@ constrained,
 exceptions
 logic and      pass      lock, size, structure, design, equiv, rtl, crossings, bench,
 function                 coverage, gatesim, mutants
-ir, routing,   not yet   running; the DRC deck had drawn about 120 of its 1,040 windows
-drc                      after 20 minutes
+ir             pass      drop 1.81% on VDD and 1.90% on VSS in its solver's log, within 1.9%,
+                         each lane counted with its run
+routing        pass      6 of 6
+drc            not yet   the deck had drawn 732 of its 1,040 windows after 86 minutes
 levels, goals, not yet   judged at the run's end
 record
 =============  ========  ===================================================================
@@ -279,8 +281,7 @@ stale pending row, which went.
 Open
 ----
 
-- The top's whole sign-off run on eco 2 with lane eco 6 has to end: ``drc``, ``routing``,
-  ``ir``, ``levels`` and ``record`` were still running or due when this record was
-  written. It needs the machine to itself for about three hours.
+- The top's whole sign-off run on eco 2 with lane eco 6 has to end: ``drc``, ``levels``
+  and ``record`` were still running or due when this record was written. It needs the machine to itself for about three hours.
 - The project's own IR check on the rounds (see ``runs/ir.rst``).
 - Why the moved cells of eco 4 left 613 M1 and M2 spacing markers.

@@ -22,8 +22,9 @@ at the deck's cut spacing, nine cells at SLVT, and a buffer half way along the c
 reset's longest relay wire, whose two nets alone were routed again). Flat timing of both
 levels passes in every mode and corner. The top's whole sign-off run on eco 2 had passed
 every check it had reached when this was written, slack (setup +12.6 ps at SS, hold
-+9.5 ps at FF) and slew (0.316 ns at most against 0.32) among them, but its DRC deck,
-routing, IR, levels and record checks had not ended, so the top has no verdict on these
++9.5 ps at FF) and slew (0.316 ns at most against 0.32) among them, IR (1.81% and
+1.90% against 1.9%) and routing among them, but its DRC deck, levels and record checks
+had not ended, so the top has no verdict on these
 rounds. `signoff/pending` holds no row of sign-off's: every item that the last runs judged
 passed; its one row of the project's own names the top's unfinished run.
 
@@ -68,7 +69,7 @@ top's views and layout come from eco 6. The repair rounds (`make lane-eco`, `mak
 top-eco`) are part of `make signoff` (`runs/tfs_eco_rounds.rst`). Sign-off's own IR of the
 top, with each lane counted at its run's 58.48 mW, read 1.8146% (VDD) and 1.8996% (VSS)
 against 1.9% on top eco 1 (`--only levels,power,ir`, `build/signoff/top-levels13`); eco 2
-adds one buffer and two nets to that layout, and its IR check had not ended. The top's
+adds one buffer and two nets to that layout, and its run's IR check passed too. The top's
 whole run on eco 2 needs the machine to itself: a first start beside the project's own
 IR and flat-timing runs was stopped by the kernel for want of memory. Items not signed
 off, each with its figure and cause, go in `signoff/pending`.
