@@ -21,11 +21,10 @@ eight lanes (route 12) and finished by a repair round (eco 2: the supply stacks'
 at the deck's cut spacing, nine cells at SLVT, and a buffer half way along the core
 reset's longest relay wire, whose two nets alone were routed again). Flat timing of both
 levels passes in every mode and corner. The top's whole sign-off run on eco 2 had passed
-every check it had reached when this was written, slack (setup +12.6 ps at SS, hold
-+9.5 ps at FF) and slew (0.316 ns at most against 0.32) among them, IR (1.81% and
-1.90% against 1.9%) and routing among them, but its DRC deck, levels and record checks
-had not ended, so the top has no verdict on these
-rounds. `signoff/pending` holds no row of sign-off's: every item that the last runs judged
+every check it had reached when this was written: slack (setup +12.6 ps at SS, hold
++9.5 ps at FF), slew (0.316 ns at most against 0.32), IR (1.81% and 1.90% against 1.9%)
+and routing among them. Its DRC deck, levels and record checks had not ended, so the top
+has no verdict on these rounds. `signoff/pending` holds no row of sign-off's: every item that the last runs judged
 passed; its one row of the project's own names the top's unfinished run.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
