@@ -15,7 +15,7 @@ tfs_lane,timed_endpoints,72560
 tfs_lane,wire_length_um,354258
 tfs_top,bench_cycles_per_plane,256
 tfs_top,bench_macs,20
-tfs_top,cell_area_um2,4944.85
+tfs_top,cell_area_um2,4945.11
 tfs_top,core_area_um2,516162
 tfs_top,die_area_um2,520000
 tfs_top,excepted_endpoints,3232
@@ -24,7 +24,7 @@ tfs_top,hold_slack_ns,0.009502
 tfs_top,max_delays_ns,33.943
 tfs_top,period_ns,0.943
 tfs_top,plane_cycles_over_rate,0
-tfs_top,power_mw,9.83505
+tfs_top,power_mw,477.686
 tfs_top,setup_slack_ns,0.012601
 tfs_top,synth_cells,22132
 tfs_top,timed_endpoints,34459

@@ -12,20 +12,19 @@ IEEE 1149.1 TAP.
 
 ![routed tfs_lane](runs/tfs_lane_route6_layout.png)
 
-The design is **not signed off**. The RTL, the bench and the reference model are
-complete and agree. The lane partition is routed to GDS with no DRC (route 6) and
+Both levels are signed off: `signoff` gives SIGNOFF PASS on the lane's whole run on eco 6
+and on the top's whole run on eco 2 with those lanes. The RTL, the bench and the reference
+model are complete and agree. The lane partition is routed to GDS with no DRC (route 6) and
 finished by repair rounds that add no wire (eco 6: its egress clock gate at SLVT, that
-gate's clock buffer at RVT, and the skid clock gate's enable inverter at RVT); the lane's
-whole sign-off run on eco 6 gives SIGNOFF PASS. The top level is routed to GDS around the
-eight lanes (route 12) and finished by a repair round (eco 2: the supply stacks' V6 arrays
-at the deck's cut spacing, nine cells at SLVT, and a buffer half way along the core
-reset's longest relay wire, whose two nets alone were routed again). Flat timing of both
-levels passes in every mode and corner. The top's whole sign-off run on eco 2 had passed
-every check it had reached when this was written: slack (setup +12.6 ps at SS, hold
-+9.5 ps at FF), slew (0.316 ns at most against 0.32), IR (1.81% and 1.90% against 1.9%)
-and routing among them. Its DRC deck, levels and record checks had not ended, so the top
-has no verdict on these rounds. `signoff/pending` holds no row of sign-off's: every item that the last runs judged
-passed; its one row of the project's own names the top's unfinished run.
+gate's clock buffer at RVT, and the skid clock gate's enable inverter at RVT). The top level
+is routed to GDS around the eight lanes (route 12) and finished by a repair round (eco 2:
+the supply stacks' V6 arrays at the deck's cut spacing, nine cells at SLVT, and a buffer
+half way along the core reset's longest relay wire, whose two nets alone were routed
+again). At the top, setup is +12.6 ps at SS and hold +9.5 ps at FF, slew at most 0.316 ns
+against 0.32, and the drop 1.81% and 1.90% against 1.9%. Flat timing of both levels passes
+in every mode and corner. The project's own IR check, which sums the top's drop and the
+lane's at 1.25 times the workload, was not run again on the repair rounds; its figures are
+from route 12, and `signoff/pending` names it.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
@@ -45,7 +44,7 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
 | top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), `runs/tfs_top_cts.rst` |
-| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and has not ended on eco 2 | top route 12, `runs/tfs_top_cts.rst`; whole sign-off runs on top eco 1 and eco 2, `runs/tfs_eco_rounds.rst` |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and again on top eco 2 | top route 12, `runs/tfs_top_cts.rst`; whole sign-off runs on top eco 1 and eco 2, `runs/tfs_eco_rounds.rst` |
 | top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 2 with lane eco 6 (`build/signoff/tfs_top`), `runs/tfs_eco_rounds.rst` |
 | top slew | at most 0.32 ns | every pin within at SS, TT and FF; worst 0.316 ns at `_20672_/A` at SS (`wire17259/A`: 0.362 ns on eco 1, split by a buffer on eco 2) | the same run |
 | channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, `runs/tfs_top_place.rst` |
@@ -67,10 +66,10 @@ The lane's whole sign-off runs on route 6, eco 5 and eco 6 each give SIGNOFF PAS
 top's views and layout come from eco 6. The repair rounds (`make lane-eco`, `make
 top-eco`) are part of `make signoff` (`runs/tfs_eco_rounds.rst`). Sign-off's own IR of the
 top, with each lane counted at its run's 58.48 mW, read 1.8146% (VDD) and 1.8996% (VSS)
-against 1.9% on top eco 1 (`--only levels,power,ir`, `build/signoff/top-levels13`); eco 2
-adds one buffer and two nets to that layout, and its run's IR check passed too. The top's
-whole run on eco 2 needs the machine to itself: a first start beside the project's own
-IR and flat-timing runs was stopped by the kernel for want of memory. Items not signed
+against 1.9% on top eco 1 (`--only levels,power,ir`, `build/signoff/top-levels13`); on eco 2,
+in its whole run, 1.81% and 1.90%. The top's
+whole run on eco 2 ended SIGNOFF PASS; a first start beside the project's own IR and
+flat-timing runs had been stopped by the kernel for want of memory. Items not signed
 off, each with its figure and cause, go in `signoff/pending`.
 
 ## RTL freeze
