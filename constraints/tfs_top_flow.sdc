@@ -10,9 +10,16 @@ source constraints/tfs_top_common.sdc
 # 274 ps after repair with the built clock trunk, and the tester gives the enable several slow
 # cycles before a capture; sign-off times it in the shift mode at 10 ns. They count from the
 # clock's edge at the port, since a reference pin would add the tree's latency to the launch,
-# which -ignore_clock_latency leaves in, and take it off the bound.
+# which -ignore_clock_latency leaves in, and take it off the bound. The top's placement stage
+# of the signed-off layout (placement run 9) ran at a bound of one period, before the trunk
+# existed; TOP_SCAN_BOUND_PERIODS gives that stage its bound again (make signoff).
+set scan_bound_periods 2
+if {[info exists ::env(TOP_SCAN_BOUND_PERIODS)]} {
+  set scan_bound_periods $::env(TOP_SCAN_BOUND_PERIODS)
+}
 set_input_delay -clock clk 0 [get_ports {test_mode scan_en}]
-set_max_delay -ignore_clock_latency -from [get_ports {test_mode scan_en}] [expr {2 * $clk_period}]
+set_max_delay -ignore_clock_latency -from [get_ports {test_mode scan_en}] \
+  [expr {$scan_bound_periods * $clk_period}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # the bound is meant for the trees into the registers, and at an output it met the port's budget

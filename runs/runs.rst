@@ -33,6 +33,7 @@ tfs_lane  eco 3    ECO repair    -64.3     -64.3       +1.4       n/a       fail
 tfs_lane  eco 4    ECO route     n/a       n/a         n/a        n/a       613     n/a          n/a         tfs_eco_rounds.rst
 tfs_lane  eco 5    GDS (swaps)   +1.9      0           +1.4       n/a       0       56.0%        24,082      tfs_eco_rounds.rst
 tfs_lane  eco 6    GDS (swaps)   +1.9      0           +1.3       n/a       0       56.0%        24,082      tfs_eco_rounds.rst
+tfs_lane  rebuilt  GDS (eco 6)   +1.9      0           +1.3       0         0       56.0%        24,082      tfs_rebuild.rst
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
 
 Runs of the top
@@ -50,6 +51,7 @@ place 6   placement         -62.7     n/a         +2.7       --        --     n/
 place 7   placement         -414.3    -23,923     -54.8      --        --     5,276        Top level clock tree
 place 8   placement         -196.5    -36,376     +2.1       --        --     5,287        Top level through detailed placement
 place 9   placement         -303.8    -31,328     +3.1       --        --     5,271        Top level through detailed placement
+place 10  placement         -23.6     -181        +2.8       --        --     5,268        Rebuild from a clean checkout
 cts 2     tree              -1,394.8  -516,978    -452.4     --        --     n/a          Top level clock tree
 cts 6     tree              -1,285.5  -395,290    -364.4     --        --     n/a          Top level clock tree
 cts 7     tree              -395.1    -55,449     -242.9     --        --     5,468        Top level clock tree

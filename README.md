@@ -112,5 +112,6 @@ signed off.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top's stages, with the lane's views in `TOP_LANE_VIEWS` and the lane's layout in `TOP_LANE_GDS` |
 | `make scan-sim`, `bist-sim`, `tap-sim`, `drift-loop` | the gate-level simulations and the drift loop count |
 | `make flat-timing`, `make ir`, `make metrics` | timing of both levels' netlists and parasitics together, static IR summed across the levels, SLVT share, utilisation and channels |
+| `make signoff` | every level from the checkout to GDS in the order and at the thread counts of the signed-off runs, both levels' whole sign-off runs, and the project's own checks above |
 
 The test command is `make check`. Build results go to `build/`, which starts empty.
