@@ -187,3 +187,14 @@ bist   FF      +172.1     0           +1.4      0         +172.1          +5.3
 hold at SS is now ``u_lane1/u_stackbuf.skid_valid`` (+10.0 ps), and at FF the lane's own
 ``skid_data[67]`` (+1.4 ps, as in the lane's own run). The buffer on the top's reset relay
 wire leaves setup as it was (+4.2 ps at SS).
+
+On the rebuild
+--------------
+
+The same check on the rebuilt rounds (``runs/tfs_rebuild.rst``): the lane's sign-off run of
+the rebuilt eco 6 and the rebuilt top eco 2's database and parasitics from ``signoff run
+signoff/tfs_top.toml --only parasitics`` (``make flat-timing METRICS_DIR=build/metrics-rebuilt
+METRICS_THREADS=4``, 20 minutes beside the project's IR run). ``FLAT TIMING PASS: 6 of 6
+sessions, 0 failures``, and every figure of the table above came out the same, to the tenth
+of a picosecond, in every mode and corner: the top's wiring that differs from route 12 moves
+no path across the boundary by that much.

@@ -146,3 +146,28 @@ then stopped so that the sign-off run could start again alone, and gave no figur
 figures above stay those of route 12. The rounds changed the top's supply grid (one V6 cut
 in eight fewer in the stacks from M2 to M7), which this check has not read; sign-off's own
 IR of the top, which counts each lane's run, is in ``runs/tfs_eco_rounds.rst``.
+
+On the rebuilt repair rounds
+----------------------------
+
+The build of the rounds was lost with its machine and rebuilt from the checkout
+(``runs/tfs_rebuild.rst``): lane eco 6 is the signed-off lane again, and top eco 2 has the
+cells, places, clock trees and supply grid of the signed-off top, with detailed wiring
+that differs in a few places (335,224 vias against 335,086). ``make ir
+METRICS_DIR=build/metrics-rebuilt-ir METRICS_THREADS=4``, on the lane's sign-off run of the
+rebuild (``build/signoff/tfs_lane``) and on the rebuilt top's database and TT parasitics
+from ``signoff run signoff/tfs_top.toml --only parasitics`` (``build/signoff/tfs_top``),
+took 17 minutes beside the flat timing run, and ended ``IR PASS: 0 failures``:
+
+====  ===========  ==========  ==========  ==========
+rail  worst lane   top's drop  lane's own  summed
+====  ===========  ==========  ==========  ==========
+VDD   ``u_lane0``  1.973%      0.323%      2.296%
+VSS   ``u_lane7``  2.093%      0.323%      2.416%
+====  ===========  ==========  ==========  ==========
+
+at 1.25 times the workload: the lane's cells 19.9 mW and its memories 31.0 mW at TT, the
+top's cells 25.7 mW at the stated 0.2 toggles a cycle. The summed drop is at most 2.42%
+against 3%, and every figure equals route 12's to the last place shown: the rounds' V6
+arrays with fewer cuts, and the buffer on the reset relay wire, do not move it at this
+resolution.

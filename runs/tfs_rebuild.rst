@@ -77,3 +77,72 @@ figures of run 12 to the tenth of a picosecond::
     [INFO FLW-0966] fast: top registers 546.4 ps, lane insertion 249.5 ps, lane registers minus top registers 11.5 to 17.2 ps
     [INFO FLW-0961] clock tree repaired: setup at slow, worst -73.3 ps, total -1250.1 ps
     [INFO FLW-0961] clock tree repaired: hold at fast, worst 9.0 ps, total 0.0 ps
+
+Top routing and repair round
+----------------------------
+
+``make top-grt`` on 8 threads repeated global route 12: no overflow, the same eight misses
+at the lanes' ``stk_tready`` and 148 hold buffers::
+
+    final |      14 |     168 |      148 |      2 |    16 |    +0.0% |  -85.503 |   -85434.0 |     -660.4 |      8 | u_lane4/stk_tready
+
+``make top-route`` on 8 threads took 89 minutes at a peak of 38 GB and left no violation.
+Its first iterations repeat route 12's counts, but it took another course from the sixth::
+
+    rebuilt   10,767  1,643  1,196  80  35  30  30  8  8  7 ... 1  0   (39 iterations)
+    route 12  10,767  1,643  1,196  80  35  30  ...  30  12  7 ... 0   (43 iterations)
+
+=====================  =====================  ======================
+figure                 route 12               rebuilt
+=====================  =====================  ======================
+wire                   586 mm                 586,035 um
+by layer (mm)          M2 218, M3 159,        M2 217.3, M3 159.0,
+                       M4 124, M5 74, M6 11   M4 124.8, M5 74.0,
+                                              M6 10.8
+vias                   335,086                335,224
+violations left        0                      0
+=====================  =====================  ======================
+
+So the cells, their places and the clock trees are route 12's, while the detailed wiring
+differs in a few places: unlike the lane's, the top's detailed route did not repeat
+exactly at the same thread count. ``make top-final`` and ``make top-eco`` then made the
+edits of top eco 2 by name, as they did on route 12: the nine swaps, and
+``reset_relay_split`` placed at 647.676, 218.970 um with nothing else moved, its two nets
+routed alone around 34,894 held nets (601,828 shapes) with no violation.
+
+The project's own checks on the rebuild
+---------------------------------------
+
+``signoff run signoff/tfs_top.toml --only parasitics`` (4 minutes) wrote the rebuilt top's
+layout and parasitics into ``build/signoff/tfs_top``, which the project's checks read with
+the lane's sign-off run:
+
+- ``make ir METRICS_DIR=build/metrics-rebuilt-ir``: ``IR PASS``, summed 2.296% (VDD,
+  ``u_lane0``) and 2.416% (VSS, ``u_lane7``) against 3%, the figures of route 12
+  (``runs/ir.rst``);
+- ``make flat-timing METRICS_DIR=build/metrics-rebuilt``: ``FLAT TIMING PASS``, setup +4.2
+  ps and hold +10.0 ps at SS and hold +1.4 ps at FF, the figures of the signed-off rounds
+  in every mode and corner (``runs/flat_timing.rst``);
+- ``make metrics METRICS_DIR=build/metrics-rebuilt``: ``METRICS PASS``, SLVT 7.89% of the
+  lane's cells (4,937 of 62,599), 8.60% of the top's (2,857 of 33,217) and 7.93% of the
+  block's (42,353 of 534,009), against 28%; the lane routed at 55.81% of its core; channels
+  9.72 to 10.15 um. The block has ten SLVT cells more than route 6 and route 12 read
+  (42,343): the top round's nine swaps and its buffer, while each lane's round takes one
+  SLVT cell and gives one back.
+
+Sign-off of the rebuilt top
+---------------------------
+
+A whole run of the top takes about 2.6 hours, most of it the DRC deck, so the checks that
+read timing, power and the grid ran first, on 8 jobs (``signoff run signoff/tfs_top.toml -j
+8 --only placement,macros,grid,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,power,ir,levels,equiv,structure,crossings
+--out build/signoff/top-rebuilt``, 26 minutes)::
+
+    PASS  ir           2 of 2 items passed, 1535 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: die_area_um2=5.2e+05 core_area_um2=5.1616e+05 cell_area_um2=4945.1 power_mw=477.69 period_ns=0.943 setup_slack_ns=0.012601 hold_slack_ns=0.009502 timed_endpoints=34459 exceptions=22 excepted_endpoints=3232 max_delays_ns=33.943
+    SIGNOFF PARTIAL tfs_top (not signed off): 17 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, frozen, routing, antenna, drc, lvs, rebuilt, goals, faults, record
+
+Every figure equals the signed-off run's in ``runs/signoff.csv``: setup +12.601 ps at SS,
+hold +11.516 ps at SS and +9.502 ps at FF, 477.69 mW, and a drop of 1.8996% against 1.9%.
+The levels check found the lane's whole run of the rebuild for this GDS.
