@@ -146,3 +146,21 @@ read timing, power and the grid ran first, on 8 jobs (``signoff run signoff/tfs_
 Every figure equals the signed-off run's in ``runs/signoff.csv``: setup +12.601 ps at SS,
 hold +11.516 ps at SS and +9.502 ps at FF, 477.69 mW, and a drop of 1.8996% against 1.9%.
 The levels check found the lane's whole run of the rebuild for this GDS.
+
+The logic checks on the rebuilt top's netlists (``--only lock,design,size,gatesim,rtl,record
+--out build/signoff/top-rebuilt-logic -j 4``, 4 minutes) passed, 6 of 6, with 22,132 cells at
+synthesis. Routing and LVS (``--only routing,lvs --out build/signoff/top-rebuilt-routing -j
+2``) passed: LVS 7 of 7 items after 19 minutes, tracing the GDS's metal and vias to the
+cells' pins, and routing 6 of 6 after 60 minutes, with 5.8604e+05 um of wire.
+
+Of the top's checks, only the kit's DRC deck has not run on the rebuilt top: it takes about
+two and a half hours alone on the machine, and did not fit before this record. bench,
+coverage and mutants judge the RTL, which is unchanged, and pass in continuous integration.
+The rebuilt top's layout is therefore not signed off by a whole run; the top's SIGNOFF
+PASS stands for route 12 with eco 2 as built on the earlier machine.
+
+The gate-level simulations on the rebuilt netlists (``make scan-sim bist-sim tap-sim
+drift-loop GATE_DIR=build/gatesim-rebuilt GATE_THREADS=6``) all passed as on the signed-off
+rounds: the lane's 4 chains of 2,807 and the top's 34 chains (94,391 flip-flops) each with two
+seeds, March C- with no fail flag and with the planted fault in lane 5's macro 9 found alone,
+the TAP, and a drift loop of 16 cycles on the RTL and the netlist.

@@ -35,9 +35,10 @@ route left no violation but did not repeat route 12's wiring exactly (335,224 vi
 335,086), and eco 2's edits then applied as before. On that rebuilt top, sign-off's timing,
 clock, constraint, electrical, power, IR, grid, placement, macro, equivalence, structure,
 crossing and levels checks pass with the signed-off figures to the last place (setup +12.6
-ps, hold +9.5 ps, 477.69 mW, drop 1.8996%). Its DRC deck, routing and LVS checks and the
-function group have not run on it, so the rebuilt top's layout is not itself signed off;
-the top's SIGNOFF PASS stands for the earlier machine's route 12 with eco 2.
+ps, hold +9.5 ps, 477.69 mW, drop 1.8996%), and so do its routing, LVS, netlist simulation,
+RTL proof, size and design checks. The kit's DRC deck has not run on the rebuilt top, whose
+wiring differs from route 12's in a few places, so the rebuilt top's layout is not signed off
+by a whole run; the top's SIGNOFF PASS stands for the earlier machine's route 12 with eco 2.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
