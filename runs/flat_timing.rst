@@ -191,7 +191,7 @@ wire leaves setup as it was (+4.2 ps at SS).
 On the rebuild
 --------------
 
-The same check on the rebuilt rounds (``runs/tfs_rebuild.rst``): the lane's sign-off run of
+The same check on the rebuilt rounds (the record *Rebuild from a clean checkout*): the lane's sign-off run of
 the rebuilt eco 6 and the rebuilt top eco 2's database and parasitics from ``signoff run
 signoff/tfs_top.toml --only parasitics`` (``make flat-timing METRICS_DIR=build/metrics-rebuilt
 METRICS_THREADS=4``, 20 minutes beside the project's IR run). ``FLAT TIMING PASS: 6 of 6

@@ -145,13 +145,13 @@ and the kernel stopped the sign-off run's own process (20 GB), not this one. The
 then stopped so that the sign-off run could start again alone, and gave no figure. The
 figures above stay those of route 12. The rounds changed the top's supply grid (one V6 cut
 in eight fewer in the stacks from M2 to M7), which this check has not read; sign-off's own
-IR of the top, which counts each lane's run, is in ``runs/tfs_eco_rounds.rst``.
+IR of the top, which counts each lane's run, is in the record *Repair rounds on the routed lane and top*.
 
 On the rebuilt repair rounds
 ----------------------------
 
 The build of the rounds was lost with its machine and rebuilt from the checkout
-(``runs/tfs_rebuild.rst``): lane eco 6 is the signed-off lane again, and top eco 2 has the
+(the record *Rebuild from a clean checkout*): lane eco 6 is the signed-off lane again, and top eco 2 has the
 cells, places, clock trees and supply grid of the signed-off top, with detailed wiring
 that differs in a few places (335,224 vias against 335,086). ``make ir
 METRICS_DIR=build/metrics-rebuilt-ir METRICS_THREADS=4``, on the lane's sign-off run of the

@@ -9,31 +9,31 @@ core. The record of each run that decided something is named in the last column.
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
 level     run      stage         WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     utilisation  area (um2)  record
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
-tfs_lane  place 1  placement     -1577     -5,278,271  -11.3      0         n/a     63.5%        n/a         tfs_lane_place.rst
-tfs_lane  place 2  placement     -1.1      -1.1        -11.7      0         n/a     53.0%        n/a         tfs_lane_place.rst
-tfs_lane  place 3  placement     -39.2     -656.8      -11.8      0         n/a     53.0%        22,853      tfs_lane_place.rst
-tfs_lane  cts 1    tree          -300.4    -1,130,823  -63.4      n/a       n/a     53.9%        23,263      tfs_lane_cts.rst
-tfs_lane  cts 2    tree          -157.7    -658        -33        n/a       n/a     n/a          n/a         tfs_lane_cts.rst
-tfs_lane  cts 3    tree          -97.5     -3,046      +14.2      n/a       n/a     n/a          n/a         tfs_lane_cts.rst
-tfs_lane  cts 4    tree          -50.5     -1,156      -64.9      n/a       n/a     n/a          n/a         tfs_lane_cts.rst
-tfs_lane  route 1  global route  -71.6     -576.9      -7.4       0         failed  56.0%        24,168      tfs_lane_route.rst
-tfs_lane  route 2  tree          n/a       n/a         n/a        n/a       n/a     n/a          n/a         tfs_lane_route.rst
-tfs_lane  route 3  global route  -70.7     -526.3      -6.7       0         failed  56.0%        24,165      tfs_lane_route.rst
-tfs_lane  route 4  global route  -70.7     -526.3      -6.7       0         failed  56.0%        24,165      tfs_lane_route.rst
-tfs_lane  place 4  placement     +11.1     0           -11.5      n/a       n/a     53.0%        22,842      tfs_lane_cts.rst
-tfs_lane  cts 5    tree          +5.2      0           -58.6      n/a       n/a     n/a          n/a         tfs_lane_cts.rst
-tfs_lane  route 5  GDS           +4.1      0           -4.6       0         0       55.8%        24,067      tfs_lane_route.rst
-tfs_lane  eco 1    ECO route     +6.7      0           +15.0      n/a       failed  n/a          n/a         tfs_lane_eco.rst
-tfs_lane  eco 2    ECO route     +6.7      0           +15.0      n/a       failed  n/a          n/a         tfs_lane_eco.rst
-tfs_lane  place 5  placement     +11.1     0           n/a        n/a       n/a     53.0%        22,842      tfs_lane_cts.rst
-tfs_lane  cts 6    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      tfs_lane_cts.rst
-tfs_lane  cts 7    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      tfs_lane_cts.rst
-tfs_lane  route 6  GDS           +1.9      0           +1.4       0         0       56.0%        24,082      tfs_lane_route.rst
-tfs_lane  eco 3    ECO repair    -64.3     -64.3       +1.4       n/a       failed  n/a          n/a         tfs_top_cts.rst
-tfs_lane  eco 4    ECO route     n/a       n/a         n/a        n/a       613     n/a          n/a         tfs_eco_rounds.rst
-tfs_lane  eco 5    GDS (swaps)   +1.9      0           +1.4       n/a       0       56.0%        24,082      tfs_eco_rounds.rst
-tfs_lane  eco 6    GDS (swaps)   +1.9      0           +1.3       n/a       0       56.0%        24,082      tfs_eco_rounds.rst
-tfs_lane  rebuilt  GDS (eco 6)   +1.9      0           +1.3       0         0       56.0%        24,082      tfs_rebuild.rst
+tfs_lane  place 1  placement     -1577     -5,278,271  -11.3      0         n/a     63.5%        n/a         Lane through detailed placement
+tfs_lane  place 2  placement     -1.1      -1.1        -11.7      0         n/a     53.0%        n/a         Lane through detailed placement
+tfs_lane  place 3  placement     -39.2     -656.8      -11.8      0         n/a     53.0%        22,853      Lane through detailed placement
+tfs_lane  cts 1    tree          -300.4    -1,130,823  -63.4      n/a       n/a     53.9%        23,263      Lane clock tree
+tfs_lane  cts 2    tree          -157.7    -658        -33        n/a       n/a     n/a          n/a         Lane clock tree
+tfs_lane  cts 3    tree          -97.5     -3,046      +14.2      n/a       n/a     n/a          n/a         Lane clock tree
+tfs_lane  cts 4    tree          -50.5     -1,156      -64.9      n/a       n/a     n/a          n/a         Lane clock tree
+tfs_lane  route 1  global route  -71.6     -576.9      -7.4       0         failed  56.0%        24,168      Lane routing
+tfs_lane  route 2  tree          n/a       n/a         n/a        n/a       n/a     n/a          n/a         Lane routing
+tfs_lane  route 3  global route  -70.7     -526.3      -6.7       0         failed  56.0%        24,165      Lane routing
+tfs_lane  route 4  global route  -70.7     -526.3      -6.7       0         failed  56.0%        24,165      Lane routing
+tfs_lane  place 4  placement     +11.1     0           -11.5      n/a       n/a     53.0%        22,842      Lane clock tree
+tfs_lane  cts 5    tree          +5.2      0           -58.6      n/a       n/a     n/a          n/a         Lane clock tree
+tfs_lane  route 5  GDS           +4.1      0           -4.6       0         0       55.8%        24,067      Lane routing
+tfs_lane  eco 1    ECO route     +6.7      0           +15.0      n/a       failed  n/a          n/a         Lane repair round
+tfs_lane  eco 2    ECO route     +6.7      0           +15.0      n/a       failed  n/a          n/a         Lane repair round
+tfs_lane  place 5  placement     +11.1     0           n/a        n/a       n/a     53.0%        22,842      Lane clock tree
+tfs_lane  cts 6    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      Lane clock tree
+tfs_lane  cts 7    tree          -31.9     -256.7      +14.2      n/a       n/a     54.0%        23,245      Lane clock tree
+tfs_lane  route 6  GDS           +1.9      0           +1.4       0         0       56.0%        24,082      Lane routing
+tfs_lane  eco 3    ECO repair    -64.3     -64.3       +1.4       n/a       failed  n/a          n/a         Top level clock tree
+tfs_lane  eco 4    ECO route     n/a       n/a         n/a        n/a       613     n/a          n/a         Repair rounds on the routed lane and top
+tfs_lane  eco 5    GDS (swaps)   +1.9      0           +1.4       n/a       0       56.0%        24,082      Repair rounds on the routed lane and top
+tfs_lane  eco 6    GDS (swaps)   +1.9      0           +1.3       n/a       0       56.0%        24,082      Repair rounds on the routed lane and top
+tfs_lane  rebuilt  GDS (eco 6)   +1.9      0           +1.3       0         0       56.0%        24,082      Rebuild from a clean checkout
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
 
 Runs of the top

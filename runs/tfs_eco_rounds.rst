@@ -2,7 +2,7 @@ Repair rounds on the routed lane and top
 =========================================
 
 Lane route 6 and top route 12 left the top's sign-off with three misses that the
-layout, not the RTL, calls for (``runs/tfs_top_signoff.rst``): setup at SS at the eight
+layout, not the RTL, calls for (the record *Top level sign-off on route 12*): setup at SS at the eight
 lanes' ``stk_tready`` pins (-11.9 to -34.1 ps), setup into ``u_spine.relay_rst_n[1]``
 (-1.3 ps) and slew over 0.32 ns at ten pins. A sample of the DRC deck's windows on the
 top (eight windows of the stopped run in ``build/signoff/top-drc``) showed a fourth: 588
@@ -283,5 +283,5 @@ stale pending row, which went.
 Open
 ----
 
-- The project's own IR check on the rounds (see ``runs/ir.rst``).
+- The project's own IR check on the rounds (see the record *Static IR of both levels*).
 - Why the moved cells of eco 4 left 613 M1 and M2 spacing markers.

@@ -135,7 +135,7 @@ The unread inputs are listed under ``[[allow]]`` and the renamed arrays under
 among them once the first rerun showed it too. With them, structure and rtl passed on
 run 5 (``--only structure,rtl``; rtl proved all but 14 of 35,606 points, which rest on
 random cycles). The rest is
-for the repair round on the routed database, recorded in ``runs/tfs_lane_eco.rst``.
+for the repair round on the routed database, recorded in *Lane repair round*.
 
 Route 6
 -------

@@ -119,10 +119,10 @@ the lane's sign-off run:
 
 - ``make ir METRICS_DIR=build/metrics-rebuilt-ir``: ``IR PASS``, summed 2.296% (VDD,
   ``u_lane0``) and 2.416% (VSS, ``u_lane7``) against 3%, the figures of route 12
-  (``runs/ir.rst``);
+  (the record *Static IR of both levels*);
 - ``make flat-timing METRICS_DIR=build/metrics-rebuilt``: ``FLAT TIMING PASS``, setup +4.2
   ps and hold +10.0 ps at SS and hold +1.4 ps at FF, the figures of the signed-off rounds
-  in every mode and corner (``runs/flat_timing.rst``);
+  in every mode and corner (the record *Flat timing of the top with its lanes*);
 - ``make metrics METRICS_DIR=build/metrics-rebuilt``: ``METRICS PASS``, SLVT 7.89% of the
   lane's cells (4,937 of 62,599), 8.60% of the top's (2,857 of 33,217) and 7.93% of the
   block's (42,353 of 534,009), against 28%; the lane routed at 55.81% of its core; channels
@@ -133,9 +133,8 @@ the lane's sign-off run:
 Sign-off of the rebuilt top
 ---------------------------
 
-A whole run of the top takes about 2.6 hours, most of it the DRC deck, so the checks that
-read timing, power and the grid ran first, on 8 jobs (``signoff run signoff/tfs_top.toml -j
-8 --only placement,macros,grid,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,power,ir,levels,equiv,structure,crossings
+The checks that read timing, power and the grid ran first, beside other work, on 8 jobs
+(``signoff run signoff/tfs_top.toml -j 8 --only placement,macros,grid,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,power,ir,levels,equiv,structure,crossings
 --out build/signoff/top-rebuilt``, 26 minutes)::
 
     PASS  ir           2 of 2 items passed, 1535 s
@@ -153,11 +152,27 @@ synthesis. Routing and LVS (``--only routing,lvs --out build/signoff/top-rebuilt
 2``) passed: LVS 7 of 7 items after 19 minutes, tracing the GDS's metal and vias to the
 cells' pins, and routing 6 of 6 after 60 minutes, with 5.8604e+05 um of wire.
 
-Of the top's checks, only the kit's DRC deck has not run on the rebuilt top: it takes about
-two and a half hours alone on the machine, and did not fit before this record. bench,
-coverage and mutants judge the RTL, which is unchanged, and pass in continuous integration.
-The rebuilt top's layout is therefore not signed off by a whole run; the top's SIGNOFF
-PASS stands for route 12 with eco 2 as built on the earlier machine.
+The whole run then ran alone on the machine, on 12 jobs (``signoff run signoff/tfs_top.toml
+-j 12 --record --out build/signoff/tfs_top``, 85 minutes, of which the DRC deck took the last
+52 beside the routing check)::
+
+    PASS  routing      6 of 6 items passed, 3401 s
+    PASS  drc          3 of 3 items passed, 5096 s
+            note: the deck ran on 1040 of the die's 5200 windows; --seed draws others
+            note: 1607780 markers lie in 20 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_plane=256 bench_macs=20 synth_cells=22132 die_area_um2=5.2e+05 core_area_um2=5.1616e+05 cell_area_um2=4945.1 wire_length_um=5.8604e+05 power_mw=477.69 period_ns=0.943 setup_slack_ns=0.012601 hold_slack_ns=0.009502 timed_endpoints=34459 exceptions=22 excepted_endpoints=3232 max_delays_ns=33.943 plane_cycles_over_rate=0
+    SIGNOFF PASS tfs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the earlier machine's run passed again: the deck found no marker outside the
+rules that stock blocks break on the same 1,040 windows, 0 wires, vias or pins of the
+database are missing from the GDS, and 0 cells differ between the GDS and the database.
+The figures it wrote to ``runs/signoff.csv`` equal those recorded for route 12 with eco 2,
+so the file did not change. The rebuilt top, with the rebuilt lanes, is signed off by a
+whole run.
 
 The gate-level simulations on the rebuilt netlists (``make scan-sim bist-sim tap-sim
 drift-loop GATE_DIR=build/gatesim-rebuilt GATE_THREADS=6``) all passed as on the signed-off

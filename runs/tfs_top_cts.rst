@@ -396,7 +396,7 @@ which gives the path about 140 ps; a shorter trunk (eight BUFx12 stages of 50 to
 reach the far lanes), which cuts the derated latency on both paths; and margin at the
 lane's own pin, which the repair round ``make lane-eco`` now takes from
 ``flow/tfs_lane/eco_budgets.sdc`` (612 ps in place of 532; the file went when the round
-turned to the edits of ``runs/tfs_eco_rounds.rst``). That round, on route 6, stopped
+turned to the edits of the record *Repair rounds on the routed lane and top*). That round, on route 6, stopped
 in setup repair at the gate's path (-64.3 ps against the tighter budget) with::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold10264/Y' and net 'net10263' at grid (20235, 247095): found route to 1 pins, expected 3

@@ -71,7 +71,7 @@ The setup misses at SS (``timing/func/SS/sta.tsv``)::
     u_spine.relay_rst_n[1]/D from u_reset.u_core_sync.q   -1.3
 
 The lanes' misses are the path of tree run 12's global route (-85.5 ps there), 51 ps
-better on the routed wires; ``runs/tfs_top_cts.rst`` gives its cause. The slew misses
+better on the routed wires; the record *Top level clock tree* gives its cause. The slew misses
 are on the long wires of the core reset's distribution (``wire17259`` drives the
 relay stages of the spine), which the repair after global routing left at 0.37 ns.
 

@@ -26,19 +26,18 @@ in every mode and corner. The project's own IR check, which sums the top's drop 
 lane's at 1.25 times the workload, reads 2.30% and 2.42% against 3% on the rebuilt rounds.
 
 The build of those runs was lost with its machine and made again from this checkout in the
-order of `make signoff` (`runs/tfs_rebuild.rst`). The lane repeats route 6 and eco 6 exactly,
-and its whole sign-off run on the rebuild gives SIGNOFF PASS again with the same figures. The
-top repeats placement run 9, tree run 12 and global route 12 exactly, once its placement
-stage gets the one-period bound on `scan_en` and `test_mode` that run 9 had
-(`TOP_SCAN_BOUND_PERIODS=1`; at the flow's two periods the placement differs). Its detailed
-route left no violation but did not repeat route 12's wiring exactly (335,224 vias against
-335,086), and eco 2's edits then applied as before. On that rebuilt top, sign-off's timing,
-clock, constraint, electrical, power, IR, grid, placement, macro, equivalence, structure,
-crossing and levels checks pass with the signed-off figures to the last place (setup +12.6
-ps, hold +9.5 ps, 477.69 mW, drop 1.8996%), and so do its routing, LVS, netlist simulation,
-RTL proof, size and design checks. The kit's DRC deck has not run on the rebuilt top, whose
-wiring differs from route 12's in a few places, so the rebuilt top's layout is not signed off
-by a whole run; the top's SIGNOFF PASS stands for the earlier machine's route 12 with eco 2.
+order of `make signoff` (the record *Rebuild from a clean checkout*). The lane repeats route
+6 and eco 6 exactly, and its whole sign-off run on the rebuild gives SIGNOFF PASS again with
+the same figures. The top repeats placement run 9, tree run 12 and global route 12 exactly,
+once its placement stage gets the one-period bound on `scan_en` and `test_mode` that run 9
+had (`TOP_SCAN_BOUND_PERIODS=1`; at the flow's two periods the placement differs). Its
+detailed route left no violation but did not repeat route 12's wiring exactly (335,224 vias
+against 335,086), and eco 2's edits then applied as before. The top's whole sign-off run on
+that rebuilt top with the rebuilt lanes gives SIGNOFF PASS (29 passed, the DRC deck on the
+same 1,040 windows with no marker outside the rules that stock blocks break), with every
+figure of the earlier machine's run to the last place: setup +12.601 ps, hold +9.502 ps,
+477.69 mW and a drop of 1.8996%. Both levels as built from this checkout are therefore
+signed off by whole runs.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
@@ -49,20 +48,20 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | planes a lane accepts, sustained | one every 256 cycles (plane_cycles_over_rate at most 1) | 256.00 cycles a plane, 20 MACs | bench `workload`, `signoff --only bench`, commit 7e40134 |
-| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the repaired top's netlist | `make drift-loop`, top eco 2, `runs/gatesim.rst` |
-| lane utilisation | 53% | 53.0% in 147.96 x 294.84 um at placement, 56.0% routed | lane place 5 and route 6, `runs/tfs_lane_route.rst` |
-| lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.1 ps | lane place 5, `runs/tfs_lane_cts.rst` |
-| lane routed, DRC | none | 0 violations, 354 mm of wire | lane route 6, `runs/tfs_lane_route.rst` |
-| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps; SIGNOFF PASS | `signoff run signoff/tfs_lane.toml --record` on lane eco 6 (`build/signoff/tfs_lane`), `runs/tfs_eco_rounds.rst`; eco 5 and route 6 alone read the same, and so does the whole run on the rebuilt eco 6 (`runs/tfs_rebuild.rst`) |
+| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the repaired top's netlist | `make drift-loop`, top eco 2, the record *Gate-level simulations* |
+| lane utilisation | 53% | 53.0% in 147.96 x 294.84 um at placement, 56.0% routed | lane place 5 and route 6, the record *Lane routing* |
+| lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.1 ps | lane place 5, the record *Lane clock tree* |
+| lane routed, DRC | none | 0 violations, 354 mm of wire | lane route 6, the record *Lane routing* |
+| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps; SIGNOFF PASS | `signoff run signoff/tfs_lane.toml --record` on lane eco 6 (`build/signoff/tfs_lane`), the record *Repair rounds on the routed lane and top*; eco 5 and route 6 alone read the same, and so does the whole run on the rebuilt eco 6 (the record *Rebuild from a clean checkout*) |
 | lane port registers' clock arrival | within 47 ps of their mean | within (clocks passes) | the same run |
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
-| top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, `runs/tfs_top_place.rst`, commits 4889e4c and 93bb884 |
-| top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), `runs/tfs_top_cts.rst` |
-| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and again on top eco 2 | top route 12, `runs/tfs_top_cts.rst`; whole sign-off runs on top eco 1 and eco 2, `runs/tfs_eco_rounds.rst` |
-| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 2 with lane eco 6 (`build/signoff/tfs_top`), `runs/tfs_eco_rounds.rst` |
+| top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, the record *Top level through detailed placement*, commits 4889e4c and 93bb884 |
+| top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), the record *Top level clock tree* |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and again on top eco 2; the rebuilt route, 0 violations after 39 iterations, 586,035 um, and the deck again with no such marker on the rebuilt eco 2 | top route 12, the record *Top level clock tree*; whole sign-off runs on top eco 1 and eco 2, the record *Repair rounds on the routed lane and top*; the rebuilt top's whole run (`build/signoff/tfs_top`), the record *Rebuild from a clean checkout* |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 2 with lane eco 6, the record *Repair rounds on the routed lane and top*; the whole run on the rebuilt top eco 2 and lane eco 6 reads the same to the tenth of a picosecond (`build/signoff/tfs_top`, the record *Rebuild from a clean checkout*) |
 | top slew | at most 0.32 ns | every pin within at SS, TT and FF; worst 0.316 ns at `_20672_/A` at SS (`wire17259/A`: 0.362 ns on eco 1, split by a buffer on eco 2) | the same run |
-| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, `runs/tfs_top_place.rst`, and on the rebuilt eco 2 (`build/metrics-rebuilt`), `runs/tfs_rebuild.rst` |
-| SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,353 of 534,009 cells) | `make metrics` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt`), `runs/tfs_rebuild.rst`; route 6 and route 12 read 42,343 of 534,008 |
+| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, the record *Top level through detailed placement*, and on the rebuilt eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout* |
+| SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,353 of 534,009 cells) | `make metrics` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout*; route 6 and route 12 read 42,343 of 534,008 |
 | lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6 |
 | top cells at synthesis, own logic | planned 28,000 | 21,010 | `make top-synth` in CI, commit e5b0f89 |
 | bench on the RTL, both levels | every run passes | 10 of 10 runs pass | `signoff --only lock,design,bench`, commit 7e40134 |
@@ -70,15 +69,15 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | mutants | 26 of 30, 14 of 20 in control | top 30 and 20 with the coupling-fault march (a survivor in lane 7's March sequencer before it) | `signoff --only mutants` on the top |
 | routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on random cycles | `signoff --only structure,rtl` on route 5 |
 | control outputs after reset, four-state | none unknown | none unknown | `make xprop`, commit 4bffd8b |
-| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane eco 6 and top eco 2, `runs/gatesim.rst` |
-| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane eco 6 and top eco 2, `runs/gatesim.rst` |
-| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.296% (VDD, `u_lane0`) and 2.416% (VSS, `u_lane7`); lane 0.323%, the top's own 1.964% and 2.089%, its cells at a stated 0.2 toggles a cycle; IR PASS. Route 12 read the same to the last place | `make ir` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt-ir`), `runs/ir.rst` |
+| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations* |
+| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations* |
+| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.296% (VDD, `u_lane0`) and 2.416% (VSS, `u_lane7`); lane 0.323%, the top's own 1.964% and 2.089%, its cells at a stated 0.2 toggles a cycle; IR PASS. Route 12 read the same to the last place | `make ir` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt-ir`), the record *Static IR of both levels* |
 | static IR at sign-off | lane at most 0.5%, top at most 1.9% per rail (the specification's bars in `signoff`) | lane 0.265% and 0.275% (eco 6); top 1.8146% and 1.8996% (eco 1 with the lanes counted) | lane: the whole run on eco 6; top: `build/signoff/top-levels13` |
-| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF, in every mode; FLAT TIMING PASS | `make flat-timing` on the sign-off runs of top eco 2 and lane eco 6 (`build/metrics-eco2`), `runs/flat_timing.rst`; the first rounds read -2.6 ps of hold; the rebuilt rounds read the same to the tenth of a picosecond (`build/metrics-rebuilt`) |
+| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF, in every mode; FLAT TIMING PASS | `make flat-timing` on the sign-off runs of top eco 2 and lane eco 6 (`build/metrics-eco2`), the record *Flat timing of the top with its lanes*; the first rounds read -2.6 ps of hold; the rebuilt rounds read the same to the tenth of a picosecond (`build/metrics-rebuilt`) |
 
 The lane's whole sign-off runs on route 6, eco 5 and eco 6 each give SIGNOFF PASS; the
 top's views and layout come from eco 6. The repair rounds (`make lane-eco`, `make
-top-eco`) are part of `make signoff` (`runs/tfs_eco_rounds.rst`). Sign-off's own IR of the
+top-eco`) are part of `make signoff` (the record *Repair rounds on the routed lane and top*). Sign-off's own IR of the
 top, with each lane counted at its run's 58.48 mW, read 1.8146% (VDD) and 1.8996% (VSS)
 against 1.9% on top eco 1 (`--only levels,power,ir`, `build/signoff/top-levels13`); on eco 2,
 in its whole run, 1.81% and 1.90%. The top's
@@ -98,11 +97,12 @@ RTL.
 
 | document | contents |
 |---|---|
-| doc/plan.rst | the specification: levels, clocks, modes, data flow, arithmetic, budgets, floorplan, power grid, test |
-| doc/interface.rst | ports, streams, protocol errors, registers, resets and the TAP, as seen from outside |
-| doc/design_review.rst | the reviews of the plan: failing cases, fixes and the runs that cover them |
-| model/README.rst | the bit-exact reference model and the bench's case generator |
-| runs/ | the table of runs and a record of each run that decided something |
+| *Kaitaia-TFS design plan* (`doc/`) | the specification: levels, clocks, modes, data flow, arithmetic, budgets, floorplan, power grid, test |
+| *Kaitaia-TFS interface* (`doc/`) | ports, streams, protocol errors, registers, resets and the TAP, as seen from outside |
+| *Design review* (`doc/`) | the reviews of the plan: failing cases, fixes and the runs that cover them |
+| *Integration notes* (`doc/`) | what chip integration provides and receives: clocks, resets, test, views, grid and bumps |
+| *Reference model* (`model/`) | the bit-exact reference model and the bench's case generator |
+| *Runs* and the run records (`runs/`) | the table of runs and a record of each run that decided something, each titled by its stage |
 
 ## Tools
 
