@@ -56,7 +56,7 @@ endef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco \
 	lane-views top-synth top-lane-views top-place top-cts top-grt top-route top-final top-eco top-pictures \
-	check-floorplan lane-pictures early
+	check-floorplan lane-pictures early lane-move-probe
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -173,3 +173,19 @@ lane-pictures:
 early:
 	signoff run signoff/tfs_lane.toml --early $(LANE_DIR)/3_place.odb
 	signoff run signoff/tfs_top.toml --early $(TOP_DIR)/1_2_yosys.v
+
+# the probe of the lane's first repair round, which moved the egress gate's enable logic beside the
+# gate (the record *Repair rounds on the routed lane and top*): placement and a DEF, with
+# PROBE_ROUTE=1 the router's markers, and with PROBE_MOVES=0 the same steps without the moves
+PROBE_DIR ?= $(CURDIR)/build/tfs_lane/move_probe
+PROBE_ROUTE ?= 0
+PROBE_MOVES ?= 1
+PROBE_ITERATIONS ?= 3
+lane-move-probe:
+	mkdir -p $(PROBE_DIR)
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tfs_lane/move_probe.tcl RUN_LOG_NAME_STEM=move_probe_$(PROBE_MOVES) \
+	  PROBE_DB=$(LANE_DIR)/6_final.odb PROBE_DIR=$(PROBE_DIR) PROBE_ROUTE=$(PROBE_ROUTE) PROBE_MOVES=$(PROBE_MOVES) \
+	  PROBE_ITERATIONS=$(PROBE_ITERATIONS)
+	if [ "$(PROBE_ROUTE)" = 1 ]; then \
+	  python3 flow/tfs_lane/move_probe_markers.py $(PROBE_DIR)/route_drc.rpt $(PROBE_DIR)/moved_cells.txt \
+	    > $(PROBE_DIR)/markers.txt && cat $(PROBE_DIR)/markers.txt; fi

@@ -34,6 +34,8 @@ tfs_lane  eco 4    ECO route     n/a       n/a         n/a        n/a       613 
 tfs_lane  eco 5    GDS (swaps)   +1.9      0           +1.4       n/a       0       56.0%        24,082      Repair rounds on the routed lane and top
 tfs_lane  eco 6    GDS (swaps)   +1.9      0           +1.3       n/a       0       56.0%        24,082      Repair rounds on the routed lane and top
 tfs_lane  rebuilt  GDS (eco 6)   +1.9      0           +1.3       0         0       56.0%        24,082      Rebuild from a clean checkout
+tfs_lane  probe 1  ECO route     n/a       n/a         n/a        n/a       613     n/a          n/a         Repair rounds on the routed lane and top
+tfs_lane  probe 2  ECO control   n/a       n/a         n/a        n/a       613     n/a          n/a         Repair rounds on the routed lane and top
 ========  =======  ============  ========  ==========  =========  ========  ======  ===========  ==========  ==================
 
 Runs of the top

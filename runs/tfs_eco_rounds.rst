@@ -40,7 +40,8 @@ A first try (eco 4) moved the four cells of that path beside the gate (``_45449_
 routed their eight nets again. The router's first pass took 25 minutes and 26 GB and
 left 643 markers; after two more passes 613 remained, all of them metal spacing on M1
 (235) and M2 (378), which the route of route 6 (0 markers) did not have. The round was
-stopped (``build/lane-eco8.log``) without a database; its cause was not found.
+stopped (``build/lane-eco8.log``) without a database. A probe found the markers' cause later
+(section The markers of eco 4 below): they are not the moves'.
 
 The round that stands changes no wire. Two cells take another threshold voltage of the
 same layout:
@@ -280,8 +281,65 @@ power 477.7 mW with each lane at 58.48 mW; drop 1.8146% on VDD at ``u_lane0`` an
 on VSS at ``u_lane7``, against 1.9%; levels passed its lane item and failed only on the
 stale pending row, which went.
 
+The markers of eco 4
+--------------------
+
+``make lane-move-probe`` (``flow/tfs_lane/move_probe.tcl``) makes eco 4's steps again on
+the routed lane (``build/tfs_lane/6_final.odb``, route 6 as rebuilt): fillers out, the four
+cells set 1.6 to 4.6 um left of the gate on its row with every other cell locked (the
+placer moved them by at most 0.02 um and moved no other cell), the eight nets' wires
+destroyed, global route's incremental end, and the router on 8 threads with its markers
+written (``-output_drc``). With ``PROBE_MOVES=0`` it makes the same steps without moving a
+cell or destroying a wire, as the control. ``flow/tfs_lane/move_probe_markers.py`` sums
+the router's report.
+
+================================  ======================  ======================
+figure                            moves (eco 4's steps)   control, no move
+================================  ======================  ======================
+markers after the first pass      622                     613
+  metal spacing M1, M2            235, 378                235, 378
+  shorts M3, M5; cut spacing V4   6, 2; 1                 none
+markers after the second pass     613 (235, 378)          613 (235, 378)
+first pass                        12.9 min, 25.6 GB       11.7 min, 26.2 GB
+================================  ======================  ======================
+
+The control, which changes nothing, leaves the same 613 markers as the moves do after their
+second pass, line for line in the router's report, with eco 4's split by layer; the moves'
+own nine markers (shorts and a cut spacing) went in the second pass. Of the 613
+(``build/tfs_lane/move_probe/markers.txt``):
+
+- 5 lie within 5 um of a moved cell, and the control has the same 5; the rest spread over
+  the lane, 18.9 to 132.5 um in x and 12.7 to 290.5 um in y;
+- every one names a net that carries one of the clock tree's non-default rules
+  (``CTS_NDR_0`` to ``CTS_NDR_85`` on 180 nets: double width and spacing, 36 nm of spacing
+  on M1 to M3), against VDD or VSS in 536, a cell in 37, a signal net in 36 and another
+  rule net in 4; none names one of the eight rerouted nets;
+- 575 have a smaller side of 18 nm (M1, M2) or 27 nm (M2), gaps that the LEF's spacing
+  allows and the rule's 36 nm does not; the others are 7 to 8 nm (37) and 25 nm (1) on M1.
+
+With ``PROBE_ITERATIONS=1`` the router makes two passes (``-droute_end_iter 1``). The moves'
+session stopped after its router had ended and written its report, on a Tcl error from its
+script being changed while it ran; the report is the router's whole list, and
+``markers.txt`` comes from a later placement-only session that wrote the rule nets.
+
+So the router, started again on the routed lane read from its database, holds the tree's
+rule nets to the rule's spacing in places where its own route 6 run had left them at the
+LEF's spacing and counted no marker. Sign-off's routing check holds such nets to the LEF's
+spacing, and the kit's deck passed route 6 and the rounds built on it. Why the router counts
+these places on a routed database and not while it lays the wires was not traced. The
+probe's first run with the moves, with three passes (``PROBE_ITERATIONS=3``, 33 minutes),
+read 622 and 613 in its first two passes and stopped in its third on DRT-1231 at seven
+flip-flop pins across the lane that no edit touched, as the first rounds did (the record
+*Lane repair round*).
+
+For a repair round on the routed lane this means that any round that runs the router over
+the whole lane starts from these 613 markers, whatever it changes; the rounds that stand
+change cells in place, or, at the top, route only their own nets with every other net held
+(``flow/tfs_top/route_alone.tcl``).
+
 Open
 ----
 
-- The project's own IR check on the rounds (see the record *Static IR of both levels*).
-- Why the moved cells of eco 4 left 613 M1 and M2 spacing markers.
+None of this record's items is open: the project's own IR check passed on the rounds (the
+record *Static IR of both levels*), and eco 4's markers are explained above as far as the
+probe went.

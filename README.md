@@ -124,6 +124,7 @@ signed off.
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` on both levels |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages after placement, each from the database that the stage before left |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top's stages, with the lane's views in `TOP_LANE_VIEWS` and the lane's layout in `TOP_LANE_GDS` |
+| `make lane-move-probe` | the probe of the lane's first repair round on the routed lane: the round's moves, or none with `PROBE_MOVES=0`, and with `PROBE_ROUTE=1` the router's markers summed (about 20 minutes and 26 GB on 8 threads) |
 | `make scan-sim`, `bist-sim`, `tap-sim`, `drift-loop` | the gate-level simulations and the drift loop count |
 | `make flat-timing`, `make ir`, `make metrics` | timing of both levels' netlists and parasitics together, static IR summed across the levels, SLVT share, utilisation and channels |
 | `make signoff` | every level from the checkout to GDS in the order and at the thread counts of the signed-off runs, both levels' whole sign-off runs, and the project's own checks above |
