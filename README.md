@@ -48,32 +48,32 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | planes a lane accepts, sustained | one every 256 cycles (plane_cycles_over_rate at most 1) | 256.00 cycles a plane, 20 MACs | bench `workload`, `signoff --only bench`, commit 7e40134 |
-| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the repaired top's netlist | `make drift-loop`, top eco 2, the record *Gate-level simulations* |
-| lane utilisation | 53% | 53.0% in 147.96 x 294.84 um at placement, 56.0% routed | lane place 5 and route 6, the record *Lane routing* |
-| lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.1 ps | lane place 5, the record *Lane clock tree* |
-| lane routed, DRC | none | 0 violations, 354 mm of wire | lane route 6, the record *Lane routing* |
-| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps; SIGNOFF PASS | `signoff run signoff/tfs_lane.toml --record` on lane eco 6 (`build/signoff/tfs_lane`), the record *Repair rounds on the routed lane and top*; eco 5 and route 6 alone read the same, and so does the whole run on the rebuilt eco 6 (the record *Rebuild from a clean checkout*) |
+| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles, on the RTL and on the repaired top's netlist | `make drift-loop`, top eco 2, the record *Gate-level simulations*, commit 637f7c3; on the rebuilt netlists, commit 8fda272 |
+| lane utilisation | 53% | 53.0% in 147.96 x 294.84 um at placement, 56.0% routed | lane place 5 and route 6, the record *Lane routing*, commit 330502d; the rebuild repeats both (commit 196f7e6) |
+| lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.1 ps | lane place 5, the record *Lane clock tree*; the rebuild read +11.12 ps (commit 196f7e6) |
+| lane routed, DRC | none | 0 violations, 354 mm of wire | lane route 6, the record *Lane routing*, commit 330502d; the rebuild repeats it (commit 196f7e6) |
+| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.9 ps, hold +1.4 ps; SIGNOFF PASS | `signoff run signoff/tfs_lane.toml --record` on lane eco 6 (`build/signoff/tfs_lane`), the record *Repair rounds on the routed lane and top*, commit e8531a3; eco 5 and route 6 alone read the same, and so does the whole run on the rebuilt eco 6 (the record *Rebuild from a clean checkout*, commit 196f7e6) |
 | lane port registers' clock arrival | within 47 ps of their mean | within (clocks passes) | the same run |
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, the record *Top level through detailed placement*, commits 4889e4c and 93bb884 |
-| top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), the record *Top level clock tree* |
-| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and again on top eco 2; the rebuilt route, 0 violations after 39 iterations, 586,035 um, and the deck again with no such marker on the rebuilt eco 2 | top route 12, the record *Top level clock tree*; whole sign-off runs on top eco 1 and eco 2, the record *Repair rounds on the routed lane and top*; the rebuilt top's whole run (`build/signoff/tfs_top`), the record *Rebuild from a clean checkout* |
-| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 2 with lane eco 6, the record *Repair rounds on the routed lane and top*; the whole run on the rebuilt top eco 2 and lane eco 6 reads the same to the tenth of a picosecond (`build/signoff/tfs_top`, the record *Rebuild from a clean checkout*) |
+| top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), the record *Top level clock tree*, commit 7358bd4; the rebuild repeats it (commit 196f7e6) |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and again on top eco 2; the rebuilt route, 0 violations after 39 iterations, 586,035 um, and the deck again with no such marker on the rebuilt eco 2 | top route 12, the record *Top level clock tree*, commit 67bed61; whole sign-off runs on top eco 1 and eco 2, the record *Repair rounds on the routed lane and top*, commits fe5f83d and 7135e93; the rebuilt top's whole run (`build/signoff/tfs_top`), the record *Rebuild from a clean checkout*, commit de0d060 |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 2 with lane eco 6, the record *Repair rounds on the routed lane and top*, commit 7135e93; the whole run on the rebuilt top eco 2 and lane eco 6 reads the same to the tenth of a picosecond (`build/signoff/tfs_top`, the record *Rebuild from a clean checkout*, commit de0d060) |
 | top slew | at most 0.32 ns | every pin within at SS, TT and FF; worst 0.316 ns at `_20672_/A` at SS (`wire17259/A`: 0.362 ns on eco 1, split by a buffer on eco 2) | the same run |
-| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, the record *Top level through detailed placement*, and on the rebuilt eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout* |
-| SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,353 of 534,009 cells) | `make metrics` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout*; route 6 and route 12 read 42,343 of 534,008 |
-| lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6 |
+| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, the record *Top level through detailed placement*, commit 67bed61, and on the rebuilt eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout*, commit bbd02c3 |
+| SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,353 of 534,009 cells) | `make metrics` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout*, commit bbd02c3; route 6 and route 12 read 42,343 of 534,008 |
+| lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6, commit 330502d; the rebuild's synthesis gives 51,537 cells in the flow's count (commit 196f7e6) |
 | top cells at synthesis, own logic | planned 28,000 | 21,010 | `make top-synth` in CI, commit e5b0f89 |
 | bench on the RTL, both levels | every run passes | 10 of 10 runs pass | `signoff --only lock,design,bench`, commit 7e40134 |
 | coverage | 90% of lines and branches | top 99.6% and 97.2%, lane 99.4% and 99.1% | `make coverage`, commit e0e5f3f |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 20 with the coupling-fault march (a survivor in lane 7's March sequencer before it) | `signoff --only mutants` on the top |
-| routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on random cycles | `signoff --only structure,rtl` on route 5 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 20 with the coupling-fault march (a survivor in lane 7's March sequencer before it) | `signoff --only mutants` on the top, commit 93a6921; passes again in the rebuilt top's whole run (commit de0d060) |
+| routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on random cycles | `signoff --only structure,rtl` on route 5, commit 89e91de; rtl passes again in the rebuilt top's and lane's whole runs |
 | control outputs after reset, four-state | none unknown | none unknown | `make xprop`, commit 4bffd8b |
-| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations* |
-| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations* |
-| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.296% (VDD, `u_lane0`) and 2.416% (VSS, `u_lane7`); lane 0.323%, the top's own 1.964% and 2.089%, its cells at a stated 0.2 toggles a cycle; IR PASS. Route 12 read the same to the last place | `make ir` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt-ir`), the record *Static IR of both levels* |
-| static IR at sign-off | lane at most 0.5%, top at most 1.9% per rail (the specification's bars in `signoff`) | lane 0.265% and 0.275% (eco 6); top 1.8146% and 1.8996% (eco 1 with the lanes counted) | lane: the whole run on eco 6; top: `build/signoff/top-levels13` |
-| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF, in every mode; FLAT TIMING PASS | `make flat-timing` on the sign-off runs of top eco 2 and lane eco 6 (`build/metrics-eco2`), the record *Flat timing of the top with its lanes*; the first rounds read -2.6 ps of hold; the rebuilt rounds read the same to the tenth of a picosecond (`build/metrics-rebuilt`) |
+| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations*, commit 637f7c3; on the rebuilt netlists, commit 8fda272 |
+| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations*, commit 637f7c3; on the rebuilt netlists, commit 8fda272 |
+| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.296% (VDD, `u_lane0`) and 2.416% (VSS, `u_lane7`); lane 0.323%, the top's own 1.964% and 2.089%, its cells at a stated 0.2 toggles a cycle; IR PASS. Route 12 read the same to the last place | `make ir` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt-ir`), the record *Static IR of both levels*, commit bbd02c3 |
+| static IR at sign-off | lane at most 0.5%, top at most 1.9% per rail (the specification's bars in `signoff`) | lane 0.265% and 0.275%; top 1.8146% (VDD, `u_lane0`) and 1.8996% (VSS, `u_lane7`) with each lane counted at its run's 58.48 mW | the whole runs on the rebuilt lane eco 6 (commit 196f7e6) and top eco 2 (commit de0d060); top eco 1 and eco 2 read the same (commits e8531a3 and 7135e93) |
+| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF, in every mode; FLAT TIMING PASS | `make flat-timing` on the sign-off runs of top eco 2 and lane eco 6 (`build/metrics-eco2`), the record *Flat timing of the top with its lanes*, commit bef3ff6; the first rounds read -2.6 ps of hold; the rebuilt rounds read the same to the tenth of a picosecond (`build/metrics-rebuilt`, commit bbd02c3) |
 
 The lane's whole sign-off runs on route 6, eco 5 and eco 6 each give SIGNOFF PASS; the
 top's views and layout come from eco 6. The repair rounds (`make lane-eco`, `make
