@@ -172,7 +172,10 @@ rules that stock blocks break on the same 1,040 windows, 0 wires, vias or pins o
 database are missing from the GDS, and 0 cells differ between the GDS and the database.
 The figures it wrote to ``runs/signoff.csv`` equal those recorded for route 12 with eco 2,
 so the file did not change. The rebuilt top, with the rebuilt lanes, is signed off by a
-whole run.
+whole run. Its picture with wires (``make top-pictures
+TOP_PICTURE_DB=build/tfs_top/eco/6_final.odb TOP_PICTURE_WIRES=1``) is byte for byte the
+committed ``runs/tfs_top_route12_layout.png``: the wiring's differences from route 12 are
+below the picture's resolution.
 
 The gate-level simulations on the rebuilt netlists (``make scan-sim bist-sim tap-sim
 drift-loop GATE_DIR=build/gatesim-rebuilt GATE_THREADS=6``) all passed as on the signed-off
