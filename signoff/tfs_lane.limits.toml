@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.028]
 name = ["*"]
 modes = ["func", "bist", "shift"]
 uncertainty_ns = [0.008, 0.028]
+
+# outline at 53% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 43700.0

@@ -88,3 +88,8 @@ load_ff = 5.0
 figure = "plane_cycles_over_rate"
 value = "bench_cycles_per_plane - 4096 / min(bench_macs, 16)"
 max = 1.0
+
+# eight partitions at 53%, channels of at most 12 um, spine and south strip
+[[goal]]
+figure = "die_area_um2"
+max = 520000.0
