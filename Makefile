@@ -8,6 +8,9 @@ include flow.mk
 include gate.mk
 include model/model.mk
 include checks.mk
+include views.mk
+include sizing.mk
+include docs.mk
 
 .PHONY: check function mutants coverage xprop units signoff
 
