@@ -11,6 +11,7 @@ include checks.mk
 include views.mk
 include sizing.mk
 include docs.mk
+include estimates.mk
 
 .PHONY: check function mutants coverage xprop units signoff
 
