@@ -46,26 +46,57 @@ coverage:
 xprop:
 	tests/xprop/run.sh build/xprop
 
-# every level from the checkout to GDS, the sign-off runs and the project's own checks, in the
-# order and at the thread counts of the runs that were signed off (lane route 6 and eco 6, top
-# placement run 9, tree and route 12 and eco 2), since a run repeats exactly only at the same
-# thread count and the top's repair round names cells and nets of route 12:
+# every level from the checkout to GDS, the hand-off views, both levels' release runs of sign-off
+# and the project's own checks, in the order and at the thread counts of the signed-off runs (lane
+# route 6 and eco 6, top placement run 9, tree and route 12 and eco 2), since a run repeats
+# exactly only at the same thread count and the top's repair round names cells and nets of
+# route 12:
 # - the lane to GDS on 8 threads, its views from the routed lane before its repair round into
-#   LANE_ROUTE_VIEWS, then the repair round and the views that sign-off reads;
-# - the top placed against the placed lane's views (build/toplane) on 6 threads, with the flow's
-#   bound on scan_en and test_mode at the one period of placement run 9, its tree timed
+#   LANE_ROUTE_VIEWS, then the repair round, on the routed lane's own extraction, and the views
+#   that the top and sign-off read;
+# - the top placed against the placed lane's views (build/toplane) on 6 threads, its tree timed
 #   by the routed lane's views on 2 threads, global and detailed routing on 8, and the final
 #   stages and repair round with the repaired lane's views and layout.
+# Each stage is kept when the content of its inputs and the stamps of the stages before it are
+# those of its last successful run (scripts/stage.sh), so an interrupted run resumes where it
+# stopped, in a new checkout too.
 LANE_ROUTE_VIEWS = $(CURDIR)/build/tfs_lane/views_route
+STAGE = scripts/stage.sh
+LANE_INPUTS = -i flow.mk -i rtl -i constraints/tfs_lane_common.sdc -i constraints/tfs_lane_flow.sdc \
+	-i constraints/tfs_lane_func.sdc -i constraints/tfs_lane_shift.sdc -i constraints/tfs_lane_bist.sdc \
+	$(addprefix -i flow/lib/,check_sdc.tcl checks.tcl floorplan.tcl placed_check.tcl scan.tcl \
+	  supply_check.tcl timing.tcl) \
+	$(addprefix -i flow/tfs_lane/,config.mk floorplan.tcl pdn.tcl scan.tcl clock_wires.tcl clock.tcl \
+	  pin_room.tcl)
+LANE_VIEW_INPUTS = -i flow/tfs_lane/views.tcl -i flow/tfs_lane/views.sdc
+TOP_INPUTS = -i constraints/tfs_top_common.sdc -i constraints/tfs_top_flow.sdc -i bumps/tfs_top_bumps.csv \
+	$(addprefix -i flow/tfs_top/,config.mk floorplan.tcl fences.tcl pdn.tcl scan.tcl repair.tcl \
+	  report.tcl lane_views.tcl lane_views.sdc clock_wires.tcl clock.tcl)
+TOP_ECO_INPUTS = $(addprefix -i flow/tfs_top/,eco.tcl route_alone.tcl route_alone_session.tcl def_wiring.py)
+RELEASE_JOBS ?= 12
+SIGNOFF_INPUTS = -i signoff -i rtl -i tb -i tests -i constraints -i model -i designs -i design.json
 signoff:
-	$(MAKE) lane-place lane-cts lane-grt lane-route lane-final FLOW_THREADS=8
-	$(MAKE) lane-views LANE_FINAL=$(CURDIR)/build/tfs_lane LANE_VIEWS=$(LANE_ROUTE_VIEWS) FLOW_THREADS=8
-	$(MAKE) lane-eco FLOW_THREADS=8
-	$(MAKE) lane-views LANE_FINAL=$(CURDIR)/build/tfs_lane/eco FLOW_THREADS=8
-	$(MAKE) top-place TOP_THREADS=6 TOP_SCAN_BOUND_PERIODS=1
-	$(MAKE) top-cts TOP_LANE_VIEWS=$(LANE_ROUTE_VIEWS) TOP_THREADS=2
-	$(MAKE) top-grt top-route TOP_LANE_VIEWS=$(LANE_ROUTE_VIEWS) TOP_THREADS=8
-	$(MAKE) top-final top-eco TOP_LANE_VIEWS=$(CURDIR)/build/tfs_lane/views TOP_THREADS=6
-	signoff run signoff/tfs_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfs_lane
-	signoff run signoff/tfs_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfs_top
-	$(MAKE) flat-timing ir metrics scan-sim bist-sim tap-sim drift-loop
+	$(STAGE) lane $(LANE_INPUTS) -c build/tfs_lane -- \
+	  $(MAKE) lane-place lane-cts lane-grt lane-route lane-final FLOW_THREADS=8
+	$(STAGE) lane-route-views $(LANE_INPUTS) $(LANE_VIEW_INPUTS) -u lane -- \
+	  $(MAKE) lane-views LANE_FINAL=$(CURDIR)/build/tfs_lane LANE_VIEWS=$(LANE_ROUTE_VIEWS) FLOW_THREADS=8
+	$(STAGE) lane-eco $(LANE_INPUTS) -i flow/tfs_lane/eco.tcl -u lane -- \
+	  $(MAKE) lane-eco LANE_PARASITICS=$(CURDIR)/build/tfs_lane FLOW_THREADS=8
+	$(STAGE) lane-views $(LANE_INPUTS) $(LANE_VIEW_INPUTS) -u lane-eco -- \
+	  $(MAKE) lane-views LANE_FINAL=$(CURDIR)/build/tfs_lane/eco FLOW_THREADS=8
+	$(STAGE) top-place $(LANE_INPUTS) $(TOP_INPUTS) -u lane -c build/tfs_top -c build/toplane -- \
+	  $(MAKE) top-place TOP_THREADS=6
+	$(STAGE) top-cts $(LANE_INPUTS) $(TOP_INPUTS) -u top-place -u lane-route-views -- \
+	  $(MAKE) top-cts TOP_LANE_VIEWS=$(LANE_ROUTE_VIEWS) TOP_THREADS=2
+	$(STAGE) top-route $(LANE_INPUTS) $(TOP_INPUTS) -u top-cts -- \
+	  $(MAKE) top-grt top-route TOP_LANE_VIEWS=$(LANE_ROUTE_VIEWS) TOP_THREADS=8
+	$(STAGE) top-eco $(LANE_INPUTS) $(TOP_INPUTS) $(TOP_ECO_INPUTS) -u top-route -u lane-views -- \
+	  $(MAKE) top-final top-eco TOP_LANE_VIEWS=$(CURDIR)/build/tfs_lane/views TOP_THREADS=6
+	$(STAGE) views -i views.mk -i flow -i constraints -u lane-views -u top-eco -- \
+	  $(MAKE) views
+	$(STAGE) signoff-lane $(SIGNOFF_INPUTS) -u lane-views -- \
+	  signoff run signoff/tfs_lane.toml -j $(RELEASE_JOBS) --release --out build/signoff/tfs_lane
+	$(STAGE) signoff-top $(SIGNOFF_INPUTS) -u top-eco -u signoff-lane -- \
+	  signoff run signoff/tfs_top.toml -j $(RELEASE_JOBS) --release --out build/signoff/tfs_top
+	$(STAGE) checks -i checks.mk -i gate.mk -i scripts -i tests -i tb -i bumps -u signoff-top -- \
+	  $(MAKE) flat-timing ir metrics scan-sim bist-sim tap-sim drift-loop

@@ -12,7 +12,7 @@ source constraints/tfs_top_common.sdc
 # clock's edge at the port, since a reference pin would add the tree's latency to the launch,
 # which -ignore_clock_latency leaves in, and take it off the bound. The top's placement stage
 # of the signed-off layout (placement run 9) ran at a bound of one period, before the trunk
-# existed; TOP_SCAN_BOUND_PERIODS gives that stage its bound again (make signoff).
+# existed; the top's flow settings give that stage its bound again in TOP_SCAN_BOUND_PERIODS.
 set scan_bound_periods 2
 if {[info exists ::env(TOP_SCAN_BOUND_PERIODS)]} {
   set scan_bound_periods $::env(TOP_SCAN_BOUND_PERIODS)

@@ -46,6 +46,14 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.45
 
+# scan_en and test_mode bound, in core periods, by stage
+# The signed-off layout was synthesised, floorplanned and placed at a bound of one period (placement
+# run 9), before the clock trunk existed, and the report after placement reads it at that bound. From
+# the clock tree on, the bound is two periods, since the enable's trees cross the die to every lane.
+# The stages' own goals, sub-makes included, pick the value.
+TOP_SCAN_BOUND_PLACE = do-yosys% do-1_% do-2_% do-3_% do-floorplan do-place %/1_2_yosys.v report_place
+export TOP_SCAN_BOUND_PERIODS ?= $(if $(filter $(TOP_SCAN_BOUND_PLACE),$(MAKECMDGOALS) $(RUN_LOG_NAME_STEM)),1,2)
+
 # buffers that the placer's timing passes keep belong to no fence and would stand outside the
 # fences of their nets, so the passes stay virtual and repair_design buffers after placement
 export GPL_KEEP_OVERFLOW = 0
