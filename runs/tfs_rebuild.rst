@@ -182,3 +182,94 @@ drift-loop GATE_DIR=build/gatesim-rebuilt GATE_THREADS=6``) all passed as on the
 rounds: the lane's 4 chains of 2,807 and the top's 34 chains (94,391 flip-flops) each with two
 seeds, March C- with no fail flag and with the planted fault in lane 5's macro 9 found alone,
 the TAP, and a drift loop of 16 cycles on the RTL and the netlist.
+
+Repeatability of the top's detailed route
+-----------------------------------------
+
+The rebuilt detailed route most likely repeats route 12 exactly. Its wiring does not differ
+from route 12's. The figures quoted for route 12 (335,086 vias, 586 mm with M2 218, M3 159,
+M4 124, M5 74 and M6 11 mm) are those that the router prints after its 4th, 5th and 6th
+iterations, not after its last. The rebuilt router printed exactly these figures at those
+iterations (``build/tfs_top/logs/5_2_route.log``)::
+
+    [INFO DRT-0195] Start 6th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 30.
+    Total wire length = 586094 um.
+    Total number of vias = 335086.
+
+==================  ===================  ========================  ================
+figure              route 12, recorded   rebuilt, after the 4th    rebuilt, final
+                                         to 6th iterations
+==================  ===================  ========================  ================
+vias                335,086              335,086                   335,224
+M2                  218 mm               217,952 um                217,323 um
+M3                  159 mm               159,051 um                158,971 um
+M4                  124 mm               124,152 um                124,772 um
+M5                  74 mm                73,988 um                 74,023 um
+M6                  11 mm                10,762 um                 10,758 um
+wire                586 mm               586,094 um                586,035 um
+==================  ===================  ========================  ================
+
+Every quoted figure rounds from the middle column. The final column gives 217 mm on M2 and
+125 mm on M4. Route 12 itself did not end in that middle state. Sign-off measured route 12's
+wire on eco 1, which added no signal wire, and on eco 2, and both runs wrote 586,036 um to
+``runs/signoff.csv`` (commits fe5f83d and 7135e93). The rebuilt eco 2 reads 586,036.054 um in
+its whole run. The state after the 6th iteration is 59 um longer at the router (586,094
+against 586,035 um), so route 12 ended at the rebuild's final length to the micron. Sign-off
+recorded no via count for route 12.
+
+The rest of route 12's record agrees with the rebuilt log:
+
+- The counts of the 0th to 5th iterations are the same (10,767, 1,643, 1,196, 80, 35, 30),
+  and the rebuild's 6th iteration stays at 30. The record's "30, 12, then 7" from the 7th iteration on matches the rebuild's 7th
+  iteration, the first stubborn-tile pass. Its progress lines read 30, 17, 12 and 8, and the
+  count is 7 from the 9th iteration to the 16th.
+- Both runs end with 0 violations in the 43rd iteration, a stubborn-tile pass, and both
+  peak at 37 GB in those passes (37,187 MB in the rebuild). The rebuild skipped iterations
+  12 to 14, 28 and 29 (``DRT-0200``), so its log holds 39 iteration summaries. The figure
+  of 39 iterations given above for the rebuild counts those summaries. It also ran 43
+  iterations.
+- The rebuild's marker report after the 5th iteration (``reports/5_route_drc.rpt-5.rpt``)
+  holds 30 markers on M3. Of these, 27 are spacings between VSS and the
+  ``scan_enable_0_*_net`` nets at y = 24 to 30 um and 331 to 372 um, and three are others,
+  as route 12's record describes. One of the 27 lies at x = 245 um, west of the 385 um
+  that route 12's record gives.
+
+These inputs of the router were compared and ruled out as causes of a difference:
+
+- The lane's abstract. The top's stages after the floorplan read the lane's master from
+  the database. That master was read at synthesis from ``build/toplane/tfs_lane.lef``, and
+  the router reads only the Liberty of ``TOP_LANE_VIEWS``. The LEFs in ``build/toplane``,
+  ``build/tfs_lane/views_route`` and ``build/tfs_lane/views`` are identical byte for byte,
+  so no choice of lane views can change the router's input.
+- Thread counts. The rebuilt logs show 6 threads through placement, 2 in the tree stage
+  and 8 in global and detailed routing, as route 12's runs had.
+- Settings and hooks. Detailed routing ran as ``detailed_route -droute_end_iter 64
+  -verbose 1 -drc_report_iter_step 5``, the flow's defaults. The top's configuration sets
+  no routing option and no detailed-route hook. Between route 12's flow (commit 4cb828d)
+  and the rebuild's, ``flow.mk`` and ``flow/tfs_top/config.mk`` gained the repair round's
+  target and the lane's GDS for the merge. The flow constraints gained the bound's
+  number of periods, which is one in placement alone, and ``5_1_grt.sdc`` holds the bound
+  at 1,886 ps, two periods as in route 12.
+- Order. The RTL list is sorted, the lanes are taken in ``lsort -dictionary`` order, and
+  the top's stage scripts use no Tcl arrays, only dicts, which keep insertion order. The
+  only step that depends on a file's date is make's rebuild of ``build/toplane``, whose
+  LEF is the same.
+- The global route. The router reads its guides from ``5_1_grt.odb``, and ``route.guide``
+  is a copy written beside it. The rebuilt global route gave route 12's figures
+  (-85.503 ps, 148 hold buffers, M2 at 8.25%), and the detailed router repeated route 12's
+  counts through the 6th iteration, which different guides would not be expected to do.
+
+Route 12's database, guide and router log were lost with the earlier machine, so its final
+via count and wiring cannot be compared directly. The build of OpenROAD on that machine
+is not recorded either. The section Top routing and repair round above, the README and
+the record *Static IR of both levels* compare the rebuild's final figures with
+route 12's figures from after the 6th iteration. A release build that routes the top
+again will confirm the repeat if it gives 335,224 vias and 586,035 um.
+
+The rebuild that was signed off is the one described in this record. The top's whole
+sign-off run (commit de0d060, ``build/signoff-copy/tfs_top-de0d060``) read
+``build/tfs_top/eco/6_final.odb`` with SHA-256 ``88d598a866a91e7f...``, the repair round
+made on this rebuilt route, with the rebuilt lane eco 6. The database now in the build
+folder has the same hash. Its routing check read 586,036.054 um and 335,228 vias, because
+eco 2's two nets, routed again, add four vias to the router's 335,224.
