@@ -18,9 +18,9 @@ set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 
 # each bump column carries a VDD strap 4 um west of the bumps and a VSS strap 4 um east, as the
-# IR sources of the bump map assume
+# IR sources of the bump map assume; the offset places the strap's centre line
 set m9_width 1.6
-set m9_offset [expr {[lindex $columns 0] - $core_x - 4.0 - $m9_width / 2.0}]
+set m9_offset [expr {[lindex $columns 0] - $core_x - 4.0}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
