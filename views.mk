@@ -19,9 +19,17 @@ VIEWS_TOP_WORK = $(VIEWS_WORK)/tfs_top
 
 # liberty of each level and corner for the timing sessions, the lanes by their own views
 VIEWS_PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_LIBERTY = $(VIEWS_WORK)/liberty
 views_cells = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEWS_PLATFORM_LIB)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
-  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+VIEWS_SEQUENTIAL = $(foreach corner,SS FF TT,$(foreach vt,LVT RVT SLVT,$(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# OpenSTA passes no clock through an ICG whose enable is held at 1, which left 17,258 of the
+# lane's endpoints unclocked in shift, so the GCLK arcs lose their when condition in a copy
+$(VIEWS_LIBERTY)/%.lib: $(VIEWS_PLATFORM_LIB)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
 VIEWS_MACRO_LIBS = $(VIEWS_PLATFORM_LIB)/fakeram_256x128.lib $(VIEWS_PLATFORM_LIB)/fakeregfile_128x64.lib
 VIEWS_ENV = \
   VIEWS_LIBERTY_tfs_lane_slow="$(call views_cells,SS) $(VIEWS_MACRO_LIBS)" \
@@ -87,7 +95,8 @@ VIEWS_LEVELS = tfs_lane tfs_top
 VIEWS_SDC = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(SIGNOFF_MODES),$(VIEWS_DIR)/$(level)/$(level)_$(mode).sdc))
 VIEWS_SDC_SCRIPTS = flow/lib/handoff_sdc.tcl flow/lib/views_load.tcl
 
-$(VIEWS_SDC) &: $(VIEWS_LANE_FILES) $(VIEWS_TOP_FILES) $(VIEWS_SDC_SCRIPTS) $(wildcard constraints/*.sdc)
+$(VIEWS_SDC) &: $(VIEWS_LANE_FILES) $(VIEWS_TOP_FILES) $(VIEWS_SEQUENTIAL) $(VIEWS_SDC_SCRIPTS) \
+  $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEWS_WORK)/sdc
 	rm -f $(VIEWS_SDC)
 	for level in $(VIEWS_LEVELS); do for mode in $(SIGNOFF_MODES); do echo $$level $$mode; done; done \
@@ -107,7 +116,7 @@ VIEWS_TOLERANCE_PS ?= 0.01
 VIEWS_SIGNOFF_REPORTS ?= tfs_lane=$(CURDIR)/build/signoff/tfs_lane/report.json \
   tfs_top=$(CURDIR)/build/signoff-copy/tfs_top-de0d060/report.json
 
-views-check:
+views-check: $(VIEWS_SEQUENTIAL)
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	for level in $(VIEWS_CHECK_LEVELS); do for mode in $(VIEWS_CHECK_MODES); do \
