@@ -10,7 +10,7 @@ lanes, and each lane resamples the plane with the fitted displacement from plane
 Every pixel leaves the block as an aligned stack of eight 16-bit planes.
 
 The block is eight copies of one hardened partition, ``tfs_lane``, under the top
-level ``tfs_top``. It holds about 222,000 placed cells and 88 SRAM macros. The
+level ``tfs_top``. It holds 534,009 placed standard cells and 88 SRAM macros. The
 ports, registers and the behaviour seen at them are specified in the interface
 document (Kaitaia-TFS interface). This document gives the internal organisation,
 the arithmetic, the budgets and the floorplan.
@@ -18,18 +18,122 @@ the arithmetic, the budgets and the floorplan.
 Levels
 ------
 
-========  ========  ==============================  =================  ===============================================
-level     module    instances                       own cells, target  macros
-========  ========  ==============================  =================  ===============================================
-lane      tfs_lane  ``u_lane0`` to ``u_lane7``, R0  26,000             10 ``fakeram_256x128``, 1 ``fakeregfile_128x64``
-top       tfs_top   one                             14,000             the eight lanes
-========  ========  ==============================  =================  ===============================================
+========  ========  ==============================  ======================  ===============================================
+level     module    instances                       own cells at synthesis  macros
+========  ========  ==============================  ======================  ===============================================
+lane      tfs_lane  ``u_lane0`` to ``u_lane7``, R0  51,526 (measured)       10 ``fakeram_256x128``, 1 ``fakeregfile_128x64``
+top       tfs_top   one                             14,000 (target)         the eight lanes
+========  ========  ==============================  ======================  ===============================================
 
 The correlator of a lane has ``MACS = 20`` int8 multiply-accumulates, split into
 a coarse engine of 8 and a fine engine of 12 (see Correlation). The accepted range
 is 12 to 24. A single engine of 16 would need 95% of its 4,096 slots a plane, which
 leaves no room for line fills and the change from coarse to fine, so the two
 searches run as separate engines on successive planes.
+
+Lane size and MACS
+~~~~~~~~~~~~~~~~~~
+
+The lane synthesises to 51,526 standard cells and its eleven macros, about twice
+the first estimate of 26,000. That estimate counted about 6,500 flip-flops and
+19,000 other cells, while the netlist has 11,228 flip-flops and 40,298 other cells.
+The resampler and the correlator make about 84% of the lane, and the
+multiply-accumulates make a small part of the correlator.
+
+The lane was synthesised alone at 12, 16 and 20 MACs with its own flow settings
+(``make lane-sizing`` into ``build/sizing``, commit 25306fe). At each size the two
+engines share the MACs in proportion to their products (1,600 coarse and 2,304
+fine), which gives 8 and 12 at 20, 5 and 7 at 12, and 7 and 9 at 16. The study
+resizes only the engines' dot products. Their sequencers still issue one whole row
+of the window a cycle as at 20 MACs, so the variants at 12 and 16 leave terms out
+of every row and would not work (the correlator's unit bench fails on both). A
+working engine of 5, 7 or 9 MACs would need operand selection and partial sums that
+the variants lack, and would keep the row register bytes that synthesis drops from
+them (64 flip-flops at 12 and 32 at 16), so their counts are lower bounds. At 20 the
+copy gives 51,537 cells with the macros, exactly as the flow's own synthesis of the
+lane.
+
+Flip-flops, clock gates and macros are counted by their instance names. Logic is
+counted with the nearest flip-flop, clock gate, macro pin or output port that it
+feeds. The staging arbiter has no registers, and synthesis merges its address
+multiplexers with the BIST multiplexers of the SRAM wrappers, so the two share a
+row. Its grants are counted with the fine engine and the resampler, which register
+them.
+
+Cells a unit at synthesis, flip-flops in parentheses:
+
+==================================  ===============  ===============  ===============
+unit                                MACS = 12        MACS = 16        MACS = 20
+==================================  ===============  ===============  ===============
+ingress                             501 (198)        501 (198)        501 (198)
+decimator                           1,240 (478)      1,236 (478)      1,257 (478)
+correlator, coarse engine           6,469 (1,586)    7,119 (1,633)    7,466 (1,645)
+correlator, fine engine             8,080 (1,722)    8,919 (1,767)    10,241 (1,826)
+correlator, jobs, fit and report    1,613 (357)      1,606 (357)      1,639 (357)
+resampler                           23,794 (4,861)   23,697 (4,861)   23,703 (4,861)
+stack buffer                        2,514 (1,324)    2,515 (1,324)    2,514 (1,324)
+control                             1,497 (385)      1,503 (385)      1,502 (385)
+MBIST                               1,523 (48)       1,521 (48)       1,528 (48)
+staging arbiter and SRAM wrappers   732 (0)          734 (0)          737 (0)
+lane ports and resets               343 (106)        342 (106)        342 (106)
+clock gates                         96               96               96
+standard cells                      48,402 (11,065)  49,789 (11,157)  51,526 (11,228)
+==================================  ===============  ===============  ===============
+
+A plane slot is ``max(256, ceil(4096 / MACS))`` cycles. The engines' dot products
+alone take ``ceil(1600 / coarse)`` and ``ceil(2304 / fine)`` cycles, to which line
+fills and row changes add about 20 cycles an engine (see Correlation).
+
+====  ==============  ==========  ===================================  =======================
+MACS  coarse + fine   plane slot  dot products alone, coarse and fine  lane at synthesis
+====  ==============  ==========  ===================================  =======================
+12    5 + 7           342         320 and 330                          48,402 (variant)
+16    7 + 9           256         229 and 256                          49,789 (variant)
+20    8 + 12          256         200 and 192                          51,526
+====  ==============  ==========  ===================================  =======================
+
+MACS stays at 20. At 12 a lane takes a plane every 342 cycles against the rate of
+one every 256. At 16 the fine engine's products alone fill the 256-cycle slot and
+leave nothing for its line fills and row changes. At 20 each engine forms one whole
+row of its window a cycle, about 220 and 215 cycles with fills, and the bench's
+workload run measures 256.00 cycles a plane. Each MAC removed saves about 400 cells
+(434 a MAC from 20 to 16, 347 from 16 to 12), so the lane at 12 is still 48,402
+cells, and no value from 12 to 24 brings it near 26,000. Sizes between 16 and 20 and above 20 were not synthesised.
+
+Cells as placed
+~~~~~~~~~~~~~~~
+
+Placement, the clock tree and repair add about 11,000 cells to the lane, most of
+them hold buffers. The counts below are read from the
+signed-off databases (lane eco 6 and top eco 2, ``make lane-sizing``, commit
+25306fe). The block is eight lanes and the top.
+
+==========================================  =======  =======  ===========
+placed cells                                lane     top      block
+==========================================  =======  =======  ===========
+flip-flops from synthesis (scan)            11,228   4,685    94,509
+clock gates from synthesis                  96       46       814
+logic from synthesis                        37,534   15,856   316,128
+clock tree buffers, inverters and loads     2,630    1,469    22,509
+hold buffers                                8,117    3,147    68,083
+slew, wire and timing repair cells          2,276    6,026    24,234
+port buffers                                152      1,664    2,880
+scan enable and scan-out buffers            492      198      4,134
+tie cells                                   74       125      717
+other                                       0        1        1
+standard cells                              62,599   33,217   534,009
+fill                                        35,790   29,039   315,359
+decaps                                      67,329   502,164  1,040,796
+tap and end cells                           6,923    30,328   85,712
+macros                                      11       0        88
+==========================================  =======  =======  ===========
+
+The standard cells are every placed cell except fill, decaps, tap and end cells, the
+macros and the lane instances. They are the cells of the specification's SLVT share
+(534,009 for the block), so that share counts the clock tree, hold and repair
+buffers and the tie cells as well as the cells from synthesis. The logic from
+synthesis is smaller as placed than in the netlist because the floorplan stage
+removes the netlist's 2,666 buffers.
 
 Clocks, resets and modes
 ------------------------
