@@ -128,3 +128,19 @@ C12   minor     Back-to-back fits and two answers to one lane    One fit in flig
 C13   minor     Valid scores were clamped up to 1, so the reset  Scores clamp at 0, and a score below 1 is invalid.    model-check; bench drift
                 minimum score rejected nothing.
 ====  ========  ===============================================  ====================================================  ===========================
+
+Size after synthesis
+--------------------
+
+The lane's size was checked against the plan once the lane had been synthesised,
+placed and signed off.
+
+====  ========  ===============================================  ====================================================  ===========================
+case  severity  failing case                                     fix                                                   covered by
+====  ========  ===============================================  ====================================================  ===========================
+S1    moderate  The plan's lane of 26,000 cells (about 222,000   The level table gives the measured 51,526 cells, and  ``make lane-sizing``
+                for the block) against 51,526 at synthesis and   the plan gives cells by unit at 12, 16 and 20 MACs    (``build/sizing``); the
+                62,599 as placed. Fewer MACs do not close the    and as placed. MACS stays at 20, since 12 misses the  record *First synthesis*,
+                gap: 48,402 cells at 12 MACs, at which a plane   rate and 16 leaves the fine engine no room for its    section Lane size against
+                also takes 342 cycles against 256.               line fills.                                           MACS
+====  ========  ===============================================  ====================================================  ===========================
