@@ -12,9 +12,8 @@ TOP_SIGNOFF ?= $(CURDIR)/build/signoff/tfs_top
 TOP_ODB ?= $(TOP_SIGNOFF)/layout/final.odb
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
-TOP_ACTIVITY ?=
 
-.PHONY: flat-timing ir metrics
+.PHONY: flat-timing ir ir-activity ir-pictures metrics
 
 # views
 # OpenSTA passes no rising edge through an ICG whose enable is held at 1, so the GCLK arcs lose
@@ -73,13 +72,15 @@ flat-timing: $(call corner_liberty,SS) $(call corner_liberty,FF)
 IR_DIR = $(METRICS_DIR)/ir
 IR_VOLTAGE ?= 0.7
 IR_SCALE ?= 1.25
-TOP_TOGGLE ?= 0.2
 MACRO_MW ?= fakeram_256x128 3.0 fakeregfile_128x64 1.0
+LANE_REPORT ?= $(LANE_SIGNOFF)/report.json
+IR_WORK ?= $(CURDIR)/build/ir-work
+TOP_ACTIVITY ?= $(IR_WORK)/top_activity.tcl
 
 ir: $(call corner_liberty,TT)
 	rm -rf $(IR_DIR)
 	mkdir -p $(IR_DIR)
-	for file in $(LANE_ODB) $(subst CORNER,TT,$(LANE_SPEF)) $(LANE_ACTIVITY) $(TOP_ODB) \
+	for file in $(LANE_ODB) $(subst CORNER,TT,$(LANE_SPEF)) $(LANE_ACTIVITY) $(LANE_REPORT) $(TOP_ODB) \
 	  $(if $(TOP_SPEF),$(subst CORNER,TT,$(TOP_SPEF))) $(TOP_ACTIVITY) bumps/tfs_top_sources.toml; do \
 	  test -s $$file || { echo "FAIL missing input $$file"; exit 1; }; \
 	done
@@ -88,14 +89,47 @@ ir: $(call corner_liberty,TT)
 	  LANE_ODB=$(LANE_ODB) LANE_SPEF=$(subst CORNER,TT,$(LANE_SPEF)) LANE_ACTIVITY=$(LANE_ACTIVITY) \
 	  MACRO_MW="$(MACRO_MW)" IR_VOLTAGE=$(IR_VOLTAGE) IR_DIR=$(IR_DIR) \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/signoff/ir_lane.tcl > $(IR_DIR)/lane.log 2>&1 || true
+	python3 scripts/signoff/ir_lane_power.py $(IR_DIR)/lane.log $(LANE_REPORT) > $(IR_DIR)/lane_power.txt
 	FLOW_HOME=$(FLOW_HOME) LIBERTY="$(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(call corner_liberty,TT))" \
 	  TOP_ODB=$(TOP_ODB) TOP_SPEF=$(if $(TOP_SPEF),$(subst CORNER,TT,$(TOP_SPEF))) TOP_ACTIVITY=$(TOP_ACTIVITY) \
-	  TOP_TOGGLE=$(TOP_TOGGLE) IR_VOLTAGE=$(IR_VOLTAGE) IR_DIR=$(IR_DIR) \
-	  LANE_POWER=$$(awk '/^POWER cells/ {print $$3 + $$5}' $(IR_DIR)/lane.log) \
+	  IR_VOLTAGE=$(IR_VOLTAGE) IR_DIR=$(IR_DIR) LANE_POWER=$$(cat $(IR_DIR)/lane_power.txt) \
 	  openroad -no_splash -no_init -threads $(METRICS_THREADS) -exit scripts/signoff/ir_top.tcl \
 	  > $(IR_DIR)/top.log 2>&1 || true
-	@echo "lane $(LANE_ODB), top $(TOP_ODB)"
+	@echo "lane $(LANE_ODB), top $(TOP_ODB), top activity $(TOP_ACTIVITY)"
 	python3 scripts/signoff/ir_summary.py $(IR_DIR) --voltage $(IR_VOLTAGE) --scale $(IR_SCALE)
+
+# activity of the top's own nets in the bench's workload run
+# the top's final netlist runs with the lanes' RTL, and a probe bound into the bench dumps every net
+# of the top and none of the lanes
+IR_BENCH_THREADS ?= 2
+IR_BENCH_RTL = $(filter-out %/tfs_top.sv %/tfs_spine.sv,$(wildcard $(CURDIR)/rtl/*.sv))
+IR_BENCH_FILES = $(addprefix $(CURDIR)/tb/,models/fakeram_256x128.v models/fakeregfile_128x64.v \
+	tfs_tb.sv tfs_tb_apb.sv tfs_tb_sink.sv tfs_tb_source.sv tfs_tb_tap.sv)
+IR_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v) $(CURDIR)/tests/gate/cells.v
+
+ir-activity:
+	test -s $(TOP_NETLIST) || { echo "FAIL missing input $(TOP_NETLIST)"; exit 1; }
+	rm -rf $(IR_WORK)/obj $(IR_WORK)/top.vcd $(TOP_ACTIVITY)
+	mkdir -p $(IR_WORK)
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(IR_CELL_MODELS); done > $(IR_WORK)/cells.v
+	python3 scripts/signoff/ir_probe.py $(TOP_NETLIST) --out $(IR_WORK)/ir_probe.sv
+	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tfs_tb \
+	  -I$(CURDIR)/tb -I$(CURDIR)/tb/models -I$(CURDIR)/rtl -j $(IR_BENCH_THREADS) --output-split 20000 \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" -Mdir $(IR_WORK)/obj -o bench \
+	  $(TOP_NETLIST) $(IR_WORK)/cells.v $(IR_BENCH_RTL) $(IR_BENCH_FILES) $(IR_WORK)/ir_probe.sv \
+	  > $(IR_WORK)/build.log 2>&1 || { tail -n 20 $(IR_WORK)/build.log; exit 1; }
+	$(IR_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.943 +dump=$(IR_WORK)/top.vcd \
+	  > $(IR_WORK)/bench.log 2>&1 || { tail -n 20 $(IR_WORK)/bench.log; exit 1; }
+	grep -q "^BENCH PASS" $(IR_WORK)/bench.log || { tail -n 20 $(IR_WORK)/bench.log; exit 1; }
+	python3 scripts/signoff/ir_activity.py $(IR_WORK)/top.vcd --out $(TOP_ACTIVITY)
+
+# drop maps of each rail at the top and in the lane, from the voltage files of the last ir run
+IR_PICTURES ?= runs
+
+ir-pictures:
+	python3 scripts/signoff/ir_pictures.py $(IR_DIR) --voltage $(IR_VOLTAGE) --scale $(IR_SCALE) --out $(IR_PICTURES)
 
 # slvt share, utilisation and channels
 METRICS_COUNTS = $(METRICS_DIR)/counts

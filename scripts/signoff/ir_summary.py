@@ -12,6 +12,7 @@ parser.add_argument("--total-limit", type=float, default=3.0)
 parser.add_argument("--top-limit", type=float, default=2.375)
 parser.add_argument("--lane-limit", type=float, default=0.625)
 parser.add_argument("--lanes", type=int, default=8)
+parser.add_argument("--top-annotated", type=float, default=0.99)
 args = parser.parse_args()
 
 failures = []
@@ -55,6 +56,20 @@ if not activity:
     failures.append("lane: no activity count")
 elif int(activity.group(2)):
     failures.append(f"lane: {activity.group(2)} of {activity.group(1)} pins lack the workload's activity")
+choice = args.ir / "lane_power.txt"
+if not choice.exists() or not choice.read_text().strip():
+    failures.append(f"top: no lane power in {choice}")
+
+# the top's own pins without an activity from the dump are left to sta's propagation, and a
+# dump that misses more than a few fails
+activity = re.search(r"^ACTIVITY top (\d+) of (\d+) pins, (\d+) of (\d+) cells", top_text, re.M)
+if not activity:
+    failures.append("top: no activity count")
+else:
+    pins, total, cells, cell_total = (int(group) for group in activity.groups())
+    print(f"top: {100.0 * pins / total:.2f}% of pins and {100.0 * cells / cell_total:.2f}% of cells from the dump")
+    if pins < args.top_annotated * total:
+        failures.append(f"top: {total - pins} of {total} pins lack the workload's activity")
 
 # a few nets whose escaped names the database spells apart from the SPEF lose their switching
 # power, so they are listed, and more than a few fail the run
