@@ -153,7 +153,7 @@ On the rebuilt repair rounds
 The build of the rounds was lost with its machine and rebuilt from the checkout
 (the record *Rebuild from a clean checkout*): lane eco 6 is the signed-off lane again, and top eco 2 has the
 cells, places, clock trees and supply grid of the signed-off top, with detailed wiring
-that differs in a few places (335,224 vias against 335,086). ``make ir
+that route 12's record quoted at its sixth iteration (335,224 vias at the end, against the 335,086 quoted; the record *Rebuild from a clean checkout*, section Repeatability of the top's detailed route). ``make ir
 METRICS_DIR=build/metrics-rebuilt-ir METRICS_THREADS=4``, on the lane's sign-off run of the
 rebuild (``build/signoff/tfs_lane``) and on the rebuilt top's database and TT parasitics
 from ``signoff run signoff/tfs_top.toml --only parasitics`` (``build/signoff/tfs_top``),

@@ -13,31 +13,13 @@ IEEE 1149.1 TAP.
 ![routed tfs_lane](runs/tfs_lane_route6_layout.png)
 
 Both levels are signed off: `signoff` gives SIGNOFF PASS on the lane's whole run on eco 6
-and on the top's whole run on eco 2 with those lanes. The RTL, the bench and the reference
-model are complete and agree. The lane partition is routed to GDS with no DRC (route 6) and
-finished by repair rounds that add no wire (eco 6: its egress clock gate at SLVT, that
-gate's clock buffer at RVT, and the skid clock gate's enable inverter at RVT). The top level
-is routed to GDS around the eight lanes (route 12) and finished by a repair round (eco 2:
-the supply stacks' V6 arrays at the deck's cut spacing, nine cells at SLVT, and a buffer
-half way along the core reset's longest relay wire, whose two nets alone were routed
-again). At the top, setup is +12.6 ps at SS and hold +9.5 ps at FF, slew at most 0.316 ns
-against 0.32, and the drop 1.81% and 1.90% against 1.9%. Flat timing of both levels passes
-in every mode and corner. The project's own IR check, which sums the top's drop and the
-lane's at 1.25 times the workload, reads 2.30% and 2.42% against 3% on the rebuilt rounds.
-
-The build of those runs was lost with its machine and made again from this checkout in the
-order of `make signoff` (the record *Rebuild from a clean checkout*). The lane repeats route
-6 and eco 6 exactly, and its whole sign-off run on the rebuild gives SIGNOFF PASS again with
-the same figures. The top repeats placement run 9, tree run 12 and global route 12 exactly,
-once its placement stage gets the one-period bound on `scan_en` and `test_mode` that run 9
-had (`TOP_SCAN_BOUND_PERIODS=1`; at the flow's two periods the placement differs). Its
-detailed route left no violation but did not repeat route 12's wiring exactly (335,224 vias
-against 335,086), and eco 2's edits then applied as before. The top's whole sign-off run on
-that rebuilt top with the rebuilt lanes gives SIGNOFF PASS (29 passed, the DRC deck on the
-same 1,040 windows with no marker outside the rules that stock blocks break), with every
-figure of the earlier machine's run to the last place: setup +12.601 ps, hold +9.502 ps,
-477.69 mW and a drop of 1.8996%. Both levels as built from this checkout are therefore
-signed off by whole runs.
+and on the top's whole run on eco 2 with those lanes, both with the outline goals of the
+specification and `--record` (commits 27ba67a and c132bd5, the record *Release build and
+whole runs with the outline*). The top's M9 straps were then moved 0.8 um east, onto the
+bump map's sources (commit 172794c). Release 1.0 is not cut yet: its `make signoff` from a
+clean checkout has built both levels to the top's repair round, with the top's detailed
+route repeating exactly (335,224 vias), and resumes at the hand-off views, after which both
+levels' `signoff run --release` and the project's own checks remain.
 
 ![routed tfs_top](runs/tfs_top_route12_layout.png)
 
@@ -57,12 +39,12 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | lane clock slew at SS | at most 0.32 ns | within (electrical passes), with the macro clock gates at ICGx2 | the same run |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | +0.9 ps (`clk` group) at place 8, -41.5 ps at place 9 (lanes on the M5 tracks), with relay stages between the control and the spine's half stages | top place 8 and 9, the record *Top level through detailed placement*, commits 4889e4c and 93bb884 |
 | top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair, placement parasitics, routed lane's views | top cts 12 (built trunk), the record *Top level clock tree*, commit 7358bd4; the rebuild repeats it (commit 196f7e6) |
-| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and again on top eco 2; the rebuilt route, 0 violations after 39 iterations, 586,035 um, and the deck again with no such marker on the rebuilt eco 2 | top route 12, the record *Top level clock tree*, commit 67bed61; whole sign-off runs on top eco 1 and eco 2, the record *Repair rounds on the routed lane and top*, commits fe5f83d and 7135e93; the rebuilt top's whole run (`build/signoff/tfs_top`), the record *Rebuild from a clean checkout*, commit de0d060 |
+| top routed, DRC | none | 0 router violations after 43 iterations, 586 mm of wire (route 12; its 335,086 vias were the router's figure after its sixth iteration, not its last); on eco 2, 0 router markers on the two nets routed again; the kit's deck passed on top eco 1 (1,040 of the die's 5,200 windows drawn, no marker outside the rules that stock blocks break) and again on top eco 2; the rebuilt route, 0 violations after 43 iterations, 586,035 um and 335,224 vias, repeated exactly by the release build (the record *Release build and whole runs with the outline*), and the deck again with no such marker on the rebuilt eco 2 | top route 12, the record *Top level clock tree*, commit 67bed61; whole sign-off runs on top eco 1 and eco 2, the record *Repair rounds on the routed lane and top*, commits fe5f83d and 7135e93; the rebuilt top's whole run (`build/signoff/tfs_top`), the record *Rebuild from a clean checkout*, commit de0d060 |
 | top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF; met in func, shift and bist at SS, TT and FF | whole `signoff run signoff/tfs_top.toml --record` on top eco 2 with lane eco 6, the record *Repair rounds on the routed lane and top*, commit 7135e93; the whole run on the rebuilt top eco 2 and lane eco 6 reads the same to the tenth of a picosecond (`build/signoff/tfs_top`, the record *Rebuild from a clean checkout*, commit de0d060) |
 | top slew | at most 0.32 ns | every pin within at SS, TT and FF; worst 0.316 ns at `_20672_/A` at SS (`wire17259/A`: 0.362 ns on eco 1, split by a buffer on eco 2) | the same run |
 | channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on top route 12, the record *Top level through detailed placement*, commit 67bed61, and on the rebuilt eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout*, commit bbd02c3 |
 | SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, whole block 7.9% (42,353 of 534,009 cells) | `make metrics` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt`), the record *Rebuild from a clean checkout*, commit bbd02c3; route 6 and route 12 read 42,343 of 534,008 |
-| lane cells at synthesis | planned 52,000 | 51,526 (sign-off's count) | lane route 6, commit 330502d; the rebuild's synthesis gives 51,537 cells in the flow's count (commit 196f7e6) |
+| lane cells at synthesis | at most 52,000 (the specification's limit in `signoff`; the first estimate of 26,000 is not reached at any MACS from 12 to 24, the record *Synthesis*) | 51,526 (sign-off's count); 48,402 at 12 MACs and 49,789 at 16, synthesis only, with the 20-MAC schedule kept (`make lane-sizing`, commit aeee82f) | lane route 6, commit 330502d; the rebuild's synthesis gives 51,537 cells in the flow's count (commit 196f7e6) |
 | top cells at synthesis, own logic | planned 28,000 | 21,010 | `make top-synth` in CI, commit e5b0f89 |
 | bench on the RTL, both levels | every run passes | 10 of 10 runs pass | `signoff --only lock,design,bench`, commit 7e40134 |
 | coverage | 90% of lines and branches | top 99.6% and 97.2%, lane 99.4% and 99.1% | `make coverage`, commit e0e5f3f |
@@ -71,7 +53,9 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | control outputs after reset, four-state | none unknown | none unknown | `make xprop`, commit 4bffd8b |
 | scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations*, commit 637f7c3; on the rebuilt netlists, commit 8fda272 |
 | BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations*, commit 637f7c3; on the rebuilt netlists, commit 8fda272 |
-| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.296% (VDD, `u_lane0`) and 2.416% (VSS, `u_lane7`); lane 0.323%, the top's own 1.964% and 2.089%, its cells at a stated 0.2 toggles a cycle; IR PASS. Route 12 read the same to the last place | `make ir` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt-ir`), the record *Static IR of both levels*, commit bbd02c3 |
+| paths at the lane's macro pins (estimate) | slack at least 0 | worst macro path +28.8 ps of setup at SS and +11.4 ps of hold at FF, at macro input pins, on typical-only macro views; the macros take 38.18 of the lane's 58.48 mW (65%) | `make macro-paths` on lane eco 6 with the lane's whole sign-off run (`build/estimates`), the record *Timing and power at the macros*, commit bd15f3a |
+| outline | lane at most 43,700 um2, top at most 520,000 um2 | 43,624.5 and 520,000 um2; SIGNOFF PASS with the goals | whole runs with `--record`, the record *Release build and whole runs with the outline*, commits 27ba67a and c132bd5 |
+| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.296% (VDD, `u_lane0`) and 2.416% (VSS, `u_lane7`); lane 0.323%, the top's own 1.964% and 2.089%, its cells at a stated 0.2 toggles a cycle, the lanes at 50.9 mW (the basis before commit 795599c, which takes the lanes at their sign-off run's 58.48 mW and the top's cells at the bench's workload activity, and has not been recorded on the final layouts yet); IR PASS. Route 12 read the same to the last place | `make ir` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt-ir`), the record *Static IR of both levels*, commit bbd02c3 |
 | static IR at sign-off | lane at most 0.5%, top at most 1.9% per rail (the specification's bars in `signoff`) | lane 0.265% and 0.275%; top 1.8146% (VDD, `u_lane0`) and 1.8996% (VSS, `u_lane7`) with each lane counted at its run's 58.48 mW | the whole runs on the rebuilt lane eco 6 (commit 196f7e6) and top eco 2 (commit de0d060); top eco 1 and eco 2 read the same (commits e8531a3 and 7135e93) |
 | flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF, in every mode; FLAT TIMING PASS | `make flat-timing` on the sign-off runs of top eco 2 and lane eco 6 (`build/metrics-eco2`), the record *Flat timing of the top with its lanes*, commit bef3ff6; the first rounds read -2.6 ps of hold; the rebuilt rounds read the same to the tenth of a picosecond (`build/metrics-rebuilt`, commit bbd02c3) |
 
@@ -127,6 +111,8 @@ signed off.
 | `make lane-move-probe` | the probe of the lane's first repair round on the routed lane: the round's moves, or none with `PROBE_MOVES=0`, and with `PROBE_ROUTE=1` the router's markers summed (about 20 minutes and 26 GB on 8 threads) |
 | `make scan-sim`, `bist-sim`, `tap-sim`, `drift-loop` | the gate-level simulations and the drift loop count |
 | `make flat-timing`, `make ir`, `make metrics` | timing of both levels' netlists and parasitics together, static IR summed across the levels, SLVT share, utilisation and channels |
-| `make signoff` | every level from the checkout to GDS in the order and at the thread counts of the signed-off runs, both levels' whole sign-off runs, and the project's own checks above |
+| `make views` | the hand-off views of both levels into `build/views`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and stand-alone SDC per mode |
+| `make lane-sizing`, `make macro-paths`, `make docs` | the lane synthesised at 12, 16 and 20 MACs with cells by unit; the worst paths at the lane's macros (estimates); the pin, grid and bump tables and the bump picture of the integration notes |
+| `make signoff` | every level from the checkout to GDS in the order and at the thread counts of the signed-off runs, the hand-off views, both levels' `signoff run --release` and the project's own checks above; each stage is kept when the content of its inputs is that of its last successful run, so an interrupted run resumes in a new checkout (`scripts/stage.sh`) |
 
 The test command is `make check`. Build results go to `build/`, which starts empty.
