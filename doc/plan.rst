@@ -559,6 +559,12 @@ total, in every lane instance                  2.4%   3.0%
 Static drop is linear in current, so the target of 3% at 1.25 times the peak
 workload power is a limit of 2.4% at the peak workload that sign-off simulates.
 Macro power in the analysis is 3.0 mW for each 256x128 and 1.0 mW for the 128x64.
+Sign-off adds these figures to the power that the macros' typical views give them
+(7.2 mW a lane), so the macros count for 38.2 of a lane's 58.5 mW. Their timing also
+rests on typical views. The lane's constraints derate the macros' delays by 10% but not
+their 50 ps setup and hold checks, so the slack at the macro pins (+28.8 ps of setup at
+SS and +11.4 ps of hold at FF at worst) is an estimate (the record *Timing and power at
+the macros*).
 
 A lane has M1 and M2 follow-pin rails, M5 vertical and M6 horizontal straps, and
 the macros' M4 rails tied up from M5. M6 carries its supply pins. The top adds M7
