@@ -1,0 +1,142 @@
+Static IR report
+================
+
+Kaitaia-TFS is fed from 520 VDD and 520 VSS bumps on a 50 um checkerboard, landing on the
+top's M9 straps. The top's M9, M8 and M7 straps carry the current down to the lanes' M6
+supply pins and to the rails of the top's own cells, and each lane spreads it through its
+M6 and M5 straps to its M1 and M2 rails and its memories' M4 rails. The specification
+limits the static drop to 3% of the supply on each rail at 1.25 times the peak workload
+power, in every lane instance and at the top. The design plan shares the 3% between the
+levels as 2.375% for the top and 0.625% for the lane at 1.25 times, which are 1.9% and
+0.5% at the workload itself, the bars of sign-off's own check.
+
+The figures below come from ``make ir`` on the final layouts of both levels, lane eco 6
+(``build/signoff/tfs_lane``) and top eco 2 (the whole sign-off run at commit de0d060), in
+``build/ir-basis`` at commit 795599c. The record *Static IR of both levels* gives the
+method and the run. Every figure is at TT (0.7 V) and 1.25 times the workload power, in
+% of 0.7 V, unless it is named a workload figure. The memories' power rests on their
+typical-only views, so the figures are estimates.
+
+Power
+-----
+
+==========================  ==========  ============================================
+item                        power       source
+==========================  ==========  ============================================
+lane cells                  19.89 mW    the lane's sign-off activity of the bench's
+                                        workload, TT SPEF
+lane memories               31.0 mW     the specification, 3.0 mW each
+                                        ``fakeram_256x128``, 1.0 mW the
+                                        ``fakeregfile_128x64``
+lane at the top             58.48 mW    the lane's sign-off run, the larger of its
+                                        own 50.89 mW and the run's power
+top's own cells             9.74 mW     the bench's workload run on the top's final
+                                        netlist (``make ir-activity``), TT SPEF
+all, at the workload        477.6 mW    eight lanes and the top's own cells
+==========================  ==========  ============================================
+
+The lane's own analysis holds its memories at the specification's power. Sign-off's run of
+the same lane counts them from their Liberty at 38.18 mW, which makes the lane 58.48 mW,
+and the top's grid carries that larger current into each lane instance. The top's own
+cells take the activity of every one of their 103,312 pins from a dump of the top's nets
+in the bench's ``workload`` run, which passes in 13,263 cycles. Sign-off's power of the
+same cells is 9.83 mW.
+
+Drop in each lane instance
+--------------------------
+
+=========  ===========  ===========  ==========  ==========  ==========  ==========
+instance   top, VDD     top, VSS     lane, VDD   lane, VSS   sum, VDD    sum, VSS
+=========  ===========  ===========  ==========  ==========  ==========  ==========
+u_lane0    2.265        2.370        0.323       0.323       **2.588**   2.693
+u_lane1    2.083        2.234        0.323       0.323       2.406       2.558
+u_lane2    1.660        2.165        0.323       0.323       1.983       2.488
+u_lane3    1.431        2.076        0.323       0.323       1.754       2.399
+u_lane4    1.943        1.859        0.323       0.323       2.266       2.182
+u_lane5    2.149        1.970        0.323       0.323       2.472       2.294
+u_lane6    2.005        2.229        0.323       0.323       2.329       2.553
+u_lane7    2.116        2.402        0.323       0.323       2.439       **2.725**
+=========  ===========  ===========  ==========  ==========  ==========  ==========
+
+The top's figure is the drop at the lane's supply pins, which psm ties to one terminal
+for each rail, and the lane's is the worst node of the lane's own analysis fed at its
+pins. ``u_lane0`` and ``u_lane7``, at the ends of the row, see the most on each rail, and
+``u_lane3`` the least on VDD.
+
+Drop at the top's own cells
+---------------------------
+
+The top's own cells are fed by the top's grid alone. Their worst node is 1.255% on VDD
+(x = 1045.6 um, y = 30.5 um, the row beside the south edge of ``u_lane6``) and 1.430% on
+VSS (x = 415.3 um, y = 30.2 um, the ``u_spine.stage_bist_fail`` registers beside the south
+edge of ``u_lane2``), well within the top's 2.375%.
+
+Worst nodes
+-----------
+
+=====  =====  ===========================================  ===================  =======
+level  rail   node                                         location, um         drop
+=====  =====  ===========================================  ===================  =======
+top    VDD    ``u_lane0`` supply pins                      97.31, 179.10        2.265
+top    VSS    ``u_lane7`` supply pins                      1203.23, 178.71      2.402
+top    VDD    ``_29734_``, own cell                        1044.85, 30.51       1.247
+top    VSS    ``u_spine.stage_bist_fail[29]``, own cell    415.29, 30.24        1.430
+lane   VDD    ``clkbuf_leaf_147_clk_regs``                 25.97, 236.79        0.324
+lane   VSS    ``clkbuf_leaf_20_clk``                       120.26, 125.82       0.323
+=====  =====  ===========================================  ===================  =======
+
+psm's own report of the top gives its worst node to three figures, 12.7 mV on VDD and
+13.5 mV on VSS at the workload, which is 2.268% and 2.411% at 1.25 times.
+
+Drop maps
+---------
+
+Each map shows every cell terminal of the level's voltage file, coloured from no drop to
+the map's worst, with the worst drawn last. At the top, each lane is one terminal, marked
+with its drop.
+
+.. image:: tfs_top_ir_VDD.png
+
+.. image:: tfs_top_ir_VSS.png
+
+.. image:: tfs_lane_ir_VDD.png
+
+.. image:: tfs_lane_ir_VSS.png
+
+At the top, the cells' drop rises in the rows next to each lane's north and south edges,
+where the lane's current also flows, and the lanes' own pins carry the worst drop of the
+level. In the lane, the worst nodes sit in the narrow channels between the memory
+columns, and the logic in the middle and upper part carries a broad but lower drop.
+``make ir-pictures METRICS_DIR=build/ir-basis`` draws the four maps from the run's voltage
+files (``scripts/signoff/ir_pictures.py``).
+
+Result
+------
+
+===========================  ==============  ===========  ===============  ===========
+figure                       this check      limit        sign-off         its bar
+===========================  ==============  ===========  ===============  ===========
+summed, any lane instance    2.588, 2.725    3.0          not made         none
+top, worst node              2.268, 2.411    2.375        1.8146, 1.8996   1.9
+lane, worst node             0.323, 0.323    0.625        0.265, 0.275     0.5
+top's own cells              1.255, 1.430    2.375        not made         none
+===========================  ==============  ===========  ===============  ===========
+
+Each pair is VDD, VSS. This check's figures are at 1.25 times the workload, sign-off's at
+the workload itself (1.25 times its bar is this check's limit). Every lane instance and
+every cell of the top is within the specification's 3% on both rails, with 0.275 points
+to spare at ``u_lane7`` on VSS, so the target is met. ``make ir`` still ends ``IR FAIL``,
+on the plan's share for the top on VSS, which the drop at ``u_lane7``'s pins exceeds by
+0.027 points (2.402% against 2.375%), while the lane uses only 0.323% of its 0.625%.
+At the workload those pins read 1.922% here and 1.8996% in sign-off, whose supply model
+is not the same. Sign-off meets its 1.9% by 0.0004 points, so the top's share has no
+margin in either model.
+
+Not covered
+-----------
+
+The lane's own drop is solved with the memories at the specification's power, not at
+the 38.18 mW of their Liberty. Scaled with the lane's whole current to 58.48 mW it would
+be 0.371%, and 2.773% summed at ``u_lane7`` on VSS. The activity is the average over the
+bench's whole run, start-up included, and the zero-delay netlist makes no glitches. Only
+TT is analysed.
