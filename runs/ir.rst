@@ -209,7 +209,9 @@ and ``ir_top.tcl`` sets it on every pin of the top's own cells by the name of it
     POWER cells 9.743366e-03 lanes 8 at 5.848133e-02
 
 Every pin of the top's own cells took its activity from the dump, so none was left to
-sta's propagation. The clock reads 2.12 G transitions a second with a duty of 0.4995,
+sta's propagation. Contrary to what the route 12 run above says, the top's sign-off run
+does write an activity file of the top's own pins (``activity/activity.tcl`` of the run
+at de0d060, about 105,000 pins and ports of the top), which this check does not read. The clock reads 2.12 G transitions a second with a duty of 0.4995,
 and the top's own cells come to 9.74 mW, against the 25.7 mW of the stated activity and
 the 9.83 mW of sign-off's power of the top's cells.
 
