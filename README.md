@@ -55,7 +55,7 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a stuck bit in lane 5, macro 9 sets only flag 64; the bench's coupling faults in two macros on the RTL | `make bist-sim tap-sim`, lane eco 6 and top eco 2, the record *Gate-level simulations*, commit 637f7c3; on the rebuilt netlists, commit 8fda272 |
 | paths at the lane's macro pins (estimate) | slack at least 0 | worst macro path +28.8 ps of setup at SS and +11.4 ps of hold at FF, at macro input pins, on typical-only macro views; the macros take 38.18 of the lane's 58.48 mW (65%) | `make macro-paths` on lane eco 6 with the lane's whole sign-off run (`build/estimates`), the record *Timing and power at the macros*, commit bd15f3a |
 | outline | lane at most 43,700 um2, top at most 520,000 um2 | 43,624.5 and 520,000 um2; SIGNOFF PASS with the goals | whole runs with `--record`, the record *Release build and whole runs with the outline*, commits 27ba67a and c132bd5 |
-| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail | summed at most 2.296% (VDD, `u_lane0`) and 2.416% (VSS, `u_lane7`); lane 0.323%, the top's own 1.964% and 2.089%, its cells at a stated 0.2 toggles a cycle, the lanes at 50.9 mW (the basis before commit 795599c, which takes the lanes at their sign-off run's 58.48 mW and the top's cells at the bench's workload activity, and has not been recorded on the final layouts yet); IR PASS. Route 12 read the same to the last place | `make ir` on the rebuilt lane eco 6 and top eco 2 (`build/metrics-rebuilt-ir`), the record *Static IR of both levels*, commit bbd02c3 |
+| static IR drop at 1.25 times peak power, top and lane summed | at most 3% per rail; the plan's shares 2.375% top and 0.625% lane | summed 2.588% (VDD, `u_lane0`) and 2.725% (VSS, `u_lane7`), within 3%; the top's VSS share 2.402% against 2.375%, so IR FAIL, listed in `signoff/pending`; lanes at their sign-off run's 58.48 mW, the top's own cells at the bench's workload activity (9.74 mW) | `make ir` on lane eco 6 and top eco 2 (`build/ir-basis`), the records *Static IR of both levels* and *Static IR report*, commits 795599c and 68a1309; the old basis read 2.296% and 2.416% (commit bbd02c3) |
 | static IR at sign-off | lane at most 0.5%, top at most 1.9% per rail (the specification's bars in `signoff`) | lane 0.265% and 0.275%; top 1.8146% (VDD, `u_lane0`) and 1.8996% (VSS, `u_lane7`) with each lane counted at its run's 58.48 mW | the whole runs on the rebuilt lane eco 6 (commit 196f7e6) and top eco 2 (commit de0d060); top eco 1 and eco 2 read the same (commits e8531a3 and 7135e93) |
 | flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF, in every mode; FLAT TIMING PASS | `make flat-timing` on the sign-off runs of top eco 2 and lane eco 6 (`build/metrics-eco2`), the record *Flat timing of the top with its lanes*, commit bef3ff6; the first rounds read -2.6 ps of hold; the rebuilt rounds read the same to the tenth of a picosecond (`build/metrics-rebuilt`, commit bbd02c3) |
 
