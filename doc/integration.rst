@@ -380,29 +380,42 @@ fails if a source falls off it (seen on a copy of the map with A1 moved 10 um ea
 Views
 -----
 
-``make views`` writes the hand-off views of both levels into ``build/views/tfs_lane``
-and ``build/views/tfs_top``. In the table, ``<level>`` is ``lane`` or ``top``.
+``make views`` writes the hand-off views of both levels from the signed-off layouts of
+lane eco 6 and top eco 2:
 
-==================  ==============  ==============================================
-view                make target     build path
-==================  ==============  ==============================================
-GDS                 ``make views``  ``build/views/tfs_<level>/tfs_<level>.gds``
-LEF                 ``make views``  ``build/views/tfs_<level>/tfs_<level>.lef``
-Liberty, slow       ``make views``  ``build/views/tfs_<level>/tfs_<level>_slow.lib``
-Liberty, fast       ``make views``  ``build/views/tfs_<level>/tfs_<level>_fast.lib``
-Liberty, typical    ``make views``  ``build/views/tfs_<level>/tfs_<level>_typical.lib``
-netlist             ``make views``  ``build/views/tfs_<level>/tfs_<level>.v``
-SPEF, slow          ``make views``  ``build/views/tfs_<level>/tfs_<level>_slow.spef``
-SPEF, fast          ``make views``  ``build/views/tfs_<level>/tfs_<level>_fast.spef``
-SPEF, typical       ``make views``  ``build/views/tfs_<level>/tfs_<level>_typical.spef``
-SDC, func           ``make views``  ``build/views/tfs_<level>/tfs_<level>_func.sdc``
-SDC, shift          ``make views``  ``build/views/tfs_<level>/tfs_<level>_shift.sdc``
-SDC, bist           ``make views``  ``build/views/tfs_<level>/tfs_<level>_bist.sdc``
-==================  ==============  ==============================================
+================  ==============  ==============================================  ============================================
+view              make target     lane                                            top
+================  ==============  ==============================================  ============================================
+GDS               ``make views``  ``build/views/tfs_lane/tfs_lane.gds``           ``build/views/tfs_top/tfs_top.gds``
+LEF               ``make views``  ``build/views/tfs_lane/tfs_lane.lef``           ``build/views/tfs_top/tfs_top.lef``
+netlist           ``make views``  ``build/views/tfs_lane/tfs_lane.v``             ``build/views/tfs_top/tfs_top.v``
+Liberty, slow     ``make views``  ``build/views/tfs_lane/tfs_lane_slow.lib``      ``build/views/tfs_top/tfs_top_slow.lib``
+Liberty, fast     ``make views``  ``build/views/tfs_lane/tfs_lane_fast.lib``      ``build/views/tfs_top/tfs_top_fast.lib``
+Liberty, typical  ``make views``  ``build/views/tfs_lane/tfs_lane_typical.lib``   ``build/views/tfs_top/tfs_top_typical.lib``
+SPEF, slow        ``make views``  ``build/views/tfs_lane/tfs_lane_slow.spef``     ``build/views/tfs_top/tfs_top_slow.spef``
+SPEF, fast        ``make views``  ``build/views/tfs_lane/tfs_lane_fast.spef``     ``build/views/tfs_top/tfs_top_fast.spef``
+SPEF, typical     ``make views``  ``build/views/tfs_lane/tfs_lane_typical.spef``  ``build/views/tfs_top/tfs_top_typical.spef``
+SDC, func         ``make views``  ``build/views/tfs_lane/tfs_lane_func.sdc``      ``build/views/tfs_top/tfs_top_func.sdc``
+SDC, shift        ``make views``  ``build/views/tfs_lane/tfs_lane_shift.sdc``     ``build/views/tfs_top/tfs_top_shift.sdc``
+SDC, bist         ``make views``  ``build/views/tfs_lane/tfs_lane_bist.sdc``      ``build/views/tfs_top/tfs_top_bist.sdc``
+================  ==============  ==============================================  ============================================
 
-Each hand-off SDC stands alone and sources no file of the sign-off command. Views that
+The lane's views are copies of ``build/tfs_lane/views``, which ``make lane-views`` wrote
+on eco 6 and which the top's repair round and sign-off read, with the GDS of
+``build/tfs_lane/eco``. The top's are written by ``flow/tfs_top/views.tcl`` one corner a
+session, with the lanes' Liberty of the same corner. Each level has one extraction, since
+the kit has one set of RC rules, so its three SPEF files are the same file. Views that
 time paths through the macros rest on the macros' typical-only views and are estimates
 at the slow and fast corners.
+
+Each hand-off SDC holds the project's constraints of its mode as plain SDC, with the
+clock trees propagated and the port budgets counted from the register named in its
+comments. It sources no other file and needs nothing of the sign-off command.
+
+``make views`` ends with ``make views-check``, which times every mode of both levels in
+OpenSTA with the project's constraints and with the hand-off SDC alone, and compares the
+two. The record *Hand-off views* gives its results on the release build and on spoiled
+hand-off files, one of which it did not catch.
 
 Status
 ------

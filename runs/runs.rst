@@ -66,4 +66,5 @@ route 12  GDS               -39.1     -237        +6.9       0         0      4,
 eco 1     GDS (no wire)     +7.7      0           n/a        --        --     4,945        Repair rounds on the routed lane and top
 eco 2     GDS (2 nets)      +7.7      0           +6.9       --        0      4,945        Repair rounds on the routed lane and top
 release   top eco           n/a       n/a         n/a        0         0      n/a          Release build and whole runs with the outline
+views     hand-off views    n/a       n/a         n/a        --        --     n/a          Hand-off views
 ========  ================  ========  ==========  =========  ========  =====  ===========  ===========================
