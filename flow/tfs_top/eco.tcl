@@ -49,6 +49,40 @@ foreach via [$block getVias] {
 }
 utl::info FLW 972 "$mended via definitions of V6 mended"
 
+# The V6 arrays where the top's M7 straps cross the lanes' M6 pins hold two cuts 0.34 um apart
+# across the strap, and the drop at u_lane7's pins read 2.402% of VSS at 1.25 times the
+# workload, over the top's 2.375%. Each array gets as many columns as the strap's width holds at
+# an 80 nm pitch (seven on a whole strap), within the same M6 and M7 outline; psm read 2.334%
+# with a quarter of the V6 resistance, and the drop is spread over M7, M8 and M9 besides.
+set pitch [ord::microns_to_dbu 0.080]
+set edge [ord::microns_to_dbu 0.016]
+set widened 0
+foreach via [$block getVias] {
+  if {![$via hasParams] || ![string match via6_7_*_288_3_*_340_80 [$via getName]]} {
+    continue
+  }
+  set params [$via getViaParams]
+  set size [$params getXCutSize]
+  set columns [$params getNumCutCols]
+  set width [expr {$columns * $size + ($columns - 1) * [$params getXCutSpacing] \
+    + 2 * [$params getXTopEnclosure]}]
+  if {[$params getXBottomEnclosure] != [$params getXTopEnclosure]} {
+    utl::error FLW 993 "[$via getName]: its M6 and M7 enclosures differ across the strap"
+  }
+  set fit [expr {($width - 2 * $edge + $pitch - $size) / $pitch}]
+  set enclosure [expr {($width - $fit * $size - ($fit - 1) * ($pitch - $size)) / 2}]
+  utl::info FLW 994 "[$via getName]: $columns cuts across $width become $fit, $enclosure from each side"
+  $params setNumCutCols $fit
+  $params setXCutSpacing [expr {$pitch - $size}]
+  $params setXTopEnclosure $enclosure
+  $params setXBottomEnclosure $enclosure
+  $via setViaParams $params
+  incr widened
+}
+if {$widened == 0} {
+  utl::error FLW 995 "no V6 array of the lanes' supply pins was found"
+}
+
 # Cells that sign-off of route 12 found slow, each swapped for the SLVT cell of the same layout:
 # - eight scan flip-flops whose QN drives a long wire; it reached 0.32 to 0.333 ns of slew at SS at
 #   nine pins, against the limit of 0.32 ns (a what-if in OpenSTA read 0.30 ns at most after the
