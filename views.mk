@@ -114,7 +114,7 @@ VIEWS_CHECK_LEVELS ?= $(VIEWS_LEVELS)
 VIEWS_CHECK_MODES ?= $(SIGNOFF_MODES)
 VIEWS_TOLERANCE_PS ?= 0.01
 VIEWS_SIGNOFF_REPORTS ?= tfs_lane=$(CURDIR)/build/signoff/tfs_lane/report.json \
-  tfs_top=$(CURDIR)/build/signoff-copy/tfs_top-de0d060/report.json
+  tfs_top=$(CURDIR)/build/signoff/tfs_top/report.json
 
 views-check: $(VIEWS_SEQUENTIAL)
 	rm -rf $(VIEWS_CHECK_DIR)

@@ -75,144 +75,159 @@ The check
 level's netlist and SPEF from ``build/views`` with the cells' Liberty of every corner, the
 lanes in the top by their own Liberty. One session sources the project's constraints. The
 other reads the hand-off file alone with ``read_sdc`` and stops if the file sources another
-file or loads the sign-off helper. Each session reports the count of endpoints without a
-check and, at every corner, the worst setup and hold slack of each path group with its
-endpoint.
+file or loads the sign-off helper.
 
-``flow/lib/handoff_compare.py`` then requires agreement within 0.01 ps in the worst slack at
-slow and fast, in every path group's worst endpoint and slack at all three corners, and in
-the count of unchecked endpoints. A missing session, a non-zero exit or a missing line
-fails the check.
+Each session writes the figures below, and ``flow/lib/handoff_compare.py`` requires the two
+sessions to agree within 0.01 ps in every one of them.
 
-The views stage of the release build at a870b36 ended with the table below, from the
-stage's log. The sessions' logs are in that build's ``build/views-work/check``.
+============================================  =========================================
+figure                                        corners
+============================================  =========================================
+worst setup and hold slack                    slow and fast (typical shown, not judged)
+worst endpoint and slack of each path group   slow, fast and typical
+worst setup and hold slack at each endpoint   slow and fast
+worst setup and hold slack from each input    slow and fast
+count of endpoints without a check            all
+============================================  =========================================
+
+The endpoints are those that OpenSTA lists (register data pins, clock gate enables, macro
+and lane pins, output ports). The figure of an endpoint is the worst path of each corner and
+check that ends there, taken from ``find_timing_paths`` with one path an endpoint and no
+limit a group. An input port's figure is the worst of the paths that start at it among each
+endpoint's worst path from an input. The port's own ``slack_max`` property was tried first
+and dropped, because it also counts paths that no report shows. On the lane's func mode it
+read -877.354 ps at ``prm_plane[2]`` with the hand-off file and none with the project's
+constraints, while ``report_checks -from`` found no path from that port in either session.
+A query a port would avoid this, but on the top's 563 inputs it took 76 s for setup at
+one corner.
+
+An endpoint or port that only one session lists, or that has a figure in one session and
+none in the other, disagrees. A missing session, a non-zero exit, a missing or unreadable
+line, or a count of endpoints or ports that does not match the lines fails the check. The
+output gives one line for each disagreeing figure, the first 20 of each level and mode and
+then a count, and a table of the endpoints and ports compared.
+
+The full check on the release build's views, run at the commit that carries this section
+with the command below, ended ``VIEWS CHECK PASS`` with 123 passed and 0 failed in 578 s.
+The machine's OpenSTA processes held 4.9 GB together at most during the run.
 
 ::
 
-    level     mode   corner   check     project   hand-off    diff   sign-off  verdict
-    tfs_lane  func   slow     setup       1.862      1.862   0.000          -  agree
-    tfs_lane  func   slow     hold       24.774     24.774   0.000          -  agree
-    tfs_lane  func   fast     setup     173.702    173.702   0.000          -  agree
-    tfs_lane  func   fast     hold        1.430      1.430   0.000          -  agree
-    tfs_lane  func   typical  setup     134.536    134.536   0.000          -  shown
-    tfs_lane  func   typical  hold       11.528     11.528   0.000          -  shown
-    tfs_lane  shift  slow     setup    5150.224   5150.224   0.000          -  agree
-    tfs_lane  shift  slow     hold       24.774     24.774   0.000          -  agree
-    tfs_lane  shift  fast     setup    5331.163   5331.163   0.000          -  agree
-    tfs_lane  shift  fast     hold        1.430      1.430   0.000          -  agree
-    tfs_lane  shift  typical  setup    5267.762   5267.762   0.000          -  shown
-    tfs_lane  shift  typical  hold       11.528     11.528   0.000          -  shown
-    tfs_lane  bist   slow     setup       1.862      1.862   0.000          -  agree
-    tfs_lane  bist   slow     hold       24.774     24.774   0.000          -  agree
-    tfs_lane  bist   fast     setup     173.702    173.702   0.000          -  agree
-    tfs_lane  bist   fast     hold        1.430      1.430   0.000          -  agree
-    tfs_lane  bist   typical  setup     134.536    134.536   0.000          -  shown
-    tfs_lane  bist   typical  hold       11.528     11.528   0.000          -  shown
-    tfs_top   func   slow     setup      15.452     15.452   0.000          -  agree
-    tfs_top   func   slow     hold       11.496     11.496   0.000          -  agree
-    tfs_top   func   fast     setup     172.165    172.165   0.000          -  agree
-    tfs_top   func   fast     hold        9.519      9.519   0.000          -  agree
-    tfs_top   func   typical  setup     117.253    117.253   0.000          -  shown
-    tfs_top   func   typical  hold       13.973     13.973   0.000          -  shown
-    tfs_top   shift  slow     setup    1516.170   1516.170   0.000          -  agree
-    tfs_top   shift  slow     hold       11.496     11.496   0.000          -  agree
-    tfs_top   shift  fast     setup    1818.269   1818.269   0.000          -  agree
-    tfs_top   shift  fast     hold        9.519      9.519   0.000          -  agree
-    tfs_top   shift  typical  setup    1697.840   1697.840   0.000          -  shown
-    tfs_top   shift  typical  hold       13.973     13.973   0.000          -  shown
-    tfs_top   bist   slow     setup      15.452     15.452   0.000          -  agree
-    tfs_top   bist   slow     hold       11.496     11.496   0.000          -  agree
-    tfs_top   bist   fast     setup     172.165    172.165   0.000          -  agree
-    tfs_top   bist   fast     hold        9.519      9.519   0.000          -  agree
-    tfs_top   bist   typical  setup     117.253    117.253   0.000          -  shown
-    tfs_top   bist   typical  hold       13.973     13.973   0.000          -  shown
-    tolerance 0.01 ps; sign-off figures from its own one-corner sessions, not judged
-    VIEWS CHECK PASS
-    111 passed, 0 failed
+    make views-check VIEWS_DIR=<release>/build/views VIEWS_HANDOFF=<release>/build/views \
+      VIEWS_WORK=<scratch>/work VIEWS_CHECK_DIR=<scratch>/good VIEWS_JOBS=2
 
-Slacks are in ps. The lane's slow and fast figures rest on the macros' typical views and
-are estimates.
+Here ``<release>`` is the release build's checkout and ``<scratch>`` a folder outside the
+working checkout. Every path group, worst slack and unchecked count agreed, and the sweep
+compared:
 
-The sign-off column is ``-`` in every row, because ``make signoff`` runs the views stage
-before either level's ``signoff run --release``, so no sign-off report existed yet. The
-column is not judged. Two faults in how it is filled were found. The top's report is read
-from ``build/signoff-copy/tfs_top-de0d060/report.json``, a copy of an earlier run that a
-release build never makes, so the top's column stays ``-`` even when the check runs after
-sign-off. A missing report leaves ``-`` without a message. In the runs below, made in the
-working checkout, that copy exists and gives the top's sign-off figures (+12.601 ps setup
-at slow and +9.502 ps hold at fast). The check's own top figures differ from them by
-2.851 ps and 0.017 ps, while its lane figures equal the lane's sign-off figures (+1.862 ps
-and +1.430 ps). The difference was not traced.
+=========  =====  =========  ===========  ===========  ===========
+level      mode   endpoints  disagreeing  input ports  disagreeing
+=========  =====  =========  ===========  ===========  ===========
+tfs_lane   func   25,184     0            123          0
+tfs_lane   shift  25,184     0            123          0
+tfs_lane   bist   25,183     0            123          0
+tfs_top    func   11,862     0            563          0
+tfs_top    shift  11,861     0            563          0
+tfs_top    bist   11,862     0            563          0
+=========  =====  =========  ===========  ===========  ===========
+
+The worst slacks equal those of the release build's own views stage. That stage, at a870b36
+with the earlier comparison of one worst endpoint a path group, ended ``VIEWS CHECK PASS``
+with 111 passed, and its sessions' logs are in that build's ``build/views-work/check``. The
+lane's slow and fast figures rest on the macros' typical views and are estimates.
+
+The sign-off column gives each level's own sign-off figures from
+``build/signoff/tfs_lane/report.json`` and ``build/signoff/tfs_top/report.json``. It is shown
+and not judged. When a report is missing the check names it in a line of its output and
+leaves the column ``-``. A release build runs the views stage before either level's
+``signoff run --release``, so its column stays ``-`` there. In the run above, made in the
+working checkout, both reports exist. The check's own top figures differ from the top's
+sign-off figures (+12.601 ps setup at slow, +9.502 ps hold at fast) by 2.851 ps and
+0.017 ps, while its lane figures equal the lane's sign-off figures (+1.862 ps and
++1.430 ps). The difference was not traced.
 
 Check on a bad input
 --------------------
 
-The tfs_top func check was run three times, once with ``VIEWS_HANDOFF`` on the release
-build's hand-off files and twice on copies of them in which one line of
-``tfs_top_func.sdc`` was changed and every other file was left equal:
-
-::
-
-    make views-check VIEWS_DIR=<release>/build/views VIEWS_HANDOFF=<copies> \
-      VIEWS_WORK=<scratch>/work VIEWS_CHECK_DIR=<scratch>/check \
-      VIEWS_CHECK_LEVELS=tfs_top VIEWS_CHECK_MODES=func VIEWS_JOBS=2
-
-Here ``<release>`` is the release build's checkout and ``<scratch>`` a folder outside the
-working checkout, with a new check folder for each run. The check scripts were those of
-commit 4dfdbcd, which equal a870b36's. Each run took about 65 seconds, and its two
-sessions held 3.3 GB together at most.
-
-==============================================  ================  ===================  ====
-``tfs_top_func.sdc``                            verdict           items                exit
-==============================================  ================  ===================  ====
-as released                                     VIEWS CHECK PASS  26 passed            0
-``stk*`` output budget 492 ps in place of 472   VIEWS CHECK PASS  26 passed            0
-``presetn`` hold false path left out            VIEWS CHECK FAIL  21 passed, 8 failed  2
-==============================================  ================  ===================  ====
-
-The exit is that of ``make``.
-
-The first spoiled copy raised the egress budget on line 51 by 20 ps:
+Two copies of the release build's hand-off files were made, each with one line of
+``tfs_top_func.sdc`` changed and every other file left equal. The first raised the egress
+budget on line 51 by 20 ps:
 
 ::
 
     set_output_delay -clock clk -reference_pin [get_pins {u_tracker.in_seq[16]$_DFF_P_/CLK}] -max 492 [get_ports {stk*_tdata stk*_tvalid stk*_tuser stk*_tlast}]
 
-The hand-off session read the copy (``READ`` line of its log), and the check still passed
-with every figure equal to the unchanged run. The check is too weak to catch this. It
-compares only the worst endpoint of each path group, and the tightened budget does not
-reach one. A separate OpenSTA session on the same views puts the worst egress path
-(``u_lane1`` to ``stk1_tvalid``) at +144.627 ps at slow with 472 ps and +124.627 ps with
-492 ps, while the ``clk`` group's worst stays at ``u_lane4/stk_tready`` (+15.452 ps). Any
-budget or exception whose paths are not the worst of their group can therefore differ
-between the hand-off file and the project's constraints and pass. Comparing the slack at
-every port and every endpoint, rather than one endpoint a group, would close this. The
-check was not changed here.
+The second left out line 95 (``set_false_path -hold -from [get_ports presetn]``), one of the
+three reset exceptions. Each was checked on the top's func mode alone:
 
-The second spoiled copy left out line 95 (``set_false_path -hold -from [get_ports
-presetn]``), one of the three reset exceptions. The synchroniser's first flop then gets a
-hold check from the asynchronous pin, which becomes the ``pclk`` group's worst, and the
-check failed:
+::
+
+    make views-check VIEWS_DIR=<release>/build/views VIEWS_HANDOFF=<copy> \
+      VIEWS_WORK=<scratch>/work VIEWS_CHECK_DIR=<scratch>/<run> \
+      VIEWS_CHECK_LEVELS=tfs_top VIEWS_CHECK_MODES=func VIEWS_JOBS=2
+
+The earlier comparison, at commit 4dfdbcd, passed the first copy. It compared only the worst
+endpoint of each path group, and the tighter budget moves no group's worst. The worst egress
+path (``u_lane1`` to ``stk1_tvalid``) goes from +144.627 ps to +124.627 ps at slow, while the
+``clk`` group's worst stays at ``u_lane4/stk_tready`` (+15.452 ps). Any budget or exception
+whose paths were not the worst of their group could therefore differ between the hand-off
+file and the project's constraints and pass. The endpoint and input sweep closes this.
+
+==================================  ==================  ===================  =================  =====
+``tfs_top_func.sdc``                earlier comparison  this comparison      disagreeing        time
+==================================  ==================  ===================  =================  =====
+as released (all levels and modes)  PASS, 111 passed    PASS, 123 passed     none               578 s
+``stk*`` budget 492 ps, not 472     PASS, 26 passed     FAIL, 27 p., 1 f.    1,048 endpoints    78 s
+``presetn`` hold false path out     FAIL, 21 p., 8 f.   FAIL, 21 p., 10 f.   2 ends and a port  83 s
+==================================  ==================  ===================  =================  =====
+
+The times are those of the whole ``make`` run of this comparison. The as-released row of the
+earlier comparison is the release build's own views stage. Every failing run ended ``make``
+with exit 2.
+
+With the first copy all 1,048 egress ports (eight lanes, 128 data bits and three control
+bits each) read 20 ps less at slow and fast setup, while the group and worst-slack rows still
+agree:
+
+::
+
+    tfs_top   func       11862   1048    563      0
+    DIFFER tfs_top func endpoint stk0_tdata[0] slow setup: 295.862 with the project's constraints, 275.862 with the hand-off file
+    DIFFER tfs_top func endpoint stk0_tdata[0] fast setup: 362.028 with the project's constraints, 342.028 with the hand-off file
+    DIFFER tfs_top func: 2076 more endpoint differences
+    FAIL tfs_top func: 2096 endpoint figures differ
+    VIEWS CHECK FAIL
+    27 passed, 1 failed
+
+With the second copy the synchroniser's first flop gets a hold check from the asynchronous
+pin, which the path groups caught before, and the sweep adds ``pready`` and the ``presetn``
+port:
 
 ::
 
     tfs_top   func   slow     hold       11.496   -121.173 -132.669     11.516  DISAGREE
-    tfs_top   func   fast     hold        9.519    -76.557 -86.076      9.502  DISAGREE
-    FAIL tfs_top func: group slow hold pclk u_regs.prdata[7]$_SDFF_PN0_/SI reads 38.382 with the project's constraints and None with the hand-off file
-    FAIL tfs_top func: group slow hold pclk u_reset.u_apb_sync.first$_DFF_P_/D reads None with the project's constraints and -121.173 with the hand-off file
+    DIFFER tfs_top func endpoint pready slow hold: 144.426 with the project's constraints, -27.281 with the hand-off file
+    DIFFER tfs_top func endpoint u_reset.u_apb_sync.first$_DFF_P_/D slow hold: none with the project's constraints, -121.173 with the hand-off file
+    DIFFER tfs_top func input presetn slow hold: none with the project's constraints, -121.173 with the hand-off file
     VIEWS CHECK FAIL
-    21 passed, 8 failed
-    make: *** [views.mk:123: views-check] Error 1
+    21 passed, 10 failed
 
-Four more ``FAIL`` lines give the same pair of groups at fast and typical.
+The comparison's handling of bad logs was tried on copies of the unchanged run's top func logs. One
+endpoint figure replaced by a word, and one endpoint line deleted, each ended
+``VIEWS CHECK FAIL`` with 0 passed and 1 failed.
 
 Not run
 -------
 
 The bad inputs were tried on the top's func file only. The lane and the shift and bist
-files were not spoiled. The check reads each level's netlist and SPEF and, in the top, the
-lane's Liberty. It does not read the top's own Liberty, either LEF or either GDS, which
-``make views`` only requires to be non-empty. Nothing compares the LEF with the GDS or
-the Liberty models with the timing of the netlist they stand for. The hand-off files were
-read by OpenSTA only, and by no other SDC reader. The worst slack at typical is shown
-(``shown`` in the tables) and not judged, though the path groups at typical are compared.
+files were not spoiled. An input port is compared through the endpoints' worst paths from
+any input, so a port whose paths are never the worst input path at an endpoint has no
+figure of its own, and a change to its budget shows only where it becomes the worst. In func
+mode four of the lane's 123 ports (``clk``, ``test_mode``, ``scan_en``, ``prm_plane[2]``)
+and 29 of the top's 563 (the clocks, ``test_mode``, ``scan_en``, ``penable``, seven
+``paddr`` bits and ``pwdata[31:16]``) have no figure in either session. Endpoints and ports
+are not compared at typical. The check reads each level's netlist and SPEF and, in the top,
+the lane's Liberty. It does not read the top's own Liberty, either LEF or either GDS, which
+``make views`` only requires to be non-empty. Nothing compares the LEF with the GDS or the
+Liberty models with the timing of the netlist they stand for. The hand-off files were read
+by OpenSTA only, and by no other SDC reader.

@@ -50,4 +50,81 @@ foreach corner {slow fast typical} {
     puts [format "WORST %s %s %.3f" $corner $check $worst]
   }
 }
+
+# worst slack at every endpoint, slow and fast
+# the paths are taken a corner at a time, since a pin's slack property is the worst of all corners
+proc figure {value} {
+  if {$value eq "" || ![string is double -strict $value]} {
+    return "-"
+  }
+  return [format "%.3f" $value]
+}
+
+set every [expr {2 * [sta::endpoint_count] + 1000}]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set worst [dict create]
+    foreach path [find_timing_paths -scenes $corner -path_delay $side -group_path_count $every -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+        dict set worst $endpoint $slack
+      }
+    }
+    set slacks($corner,$side) $worst
+  }
+}
+set count 0
+foreach pin [sta::endpoints] {
+  set name [get_full_name $pin]
+  set line "ENDPOINT $name"
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set slack ""
+      if {[dict exists $slacks($corner,$side) $name]} {
+        set slack [dict get $slacks($corner,$side) $name]
+      }
+      append line " " [figure $slack]
+    }
+  }
+  puts $line
+  incr count
+}
+puts "ENDPOINTS $count"
+
+# worst slack from every input port, slow and fast
+# each endpoint's worst path from an input is taken and kept under its start port, because a
+# port's own slack property also counts paths that no report shows (prm_plane[2] in the lane)
+# and a query a port took 76 s a corner on the top
+set inputs [all_inputs]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set worst [dict create]
+    foreach path [find_timing_paths -from $inputs -scenes $corner -path_delay $side -group_path_count $every -endpoint_path_count 1] {
+      set port [get_full_name [get_property $path startpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
+        dict set worst $port $slack
+      }
+    }
+    set starts($corner,$side) $worst
+  }
+}
+set count 0
+foreach port $inputs {
+  set name [get_full_name $port]
+  set line "INPUT $name"
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set slack ""
+      if {[dict exists $starts($corner,$side) $name]} {
+        set slack [dict get $starts($corner,$side) $name]
+      }
+      append line " " [figure $slack]
+    }
+  }
+  puts $line
+  incr count
+}
+puts "INPUTS $count"
 puts "SESSION DONE"
