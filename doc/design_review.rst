@@ -143,4 +143,9 @@ S1    moderate  The plan's lane of 26,000 cells (about 222,000   The level table
                 62,599 as placed. Fewer MACs do not close the    and as placed. MACS stays at 20, since 12 misses the  record *First synthesis*,
                 gap: 48,402 cells at 12 MACs, at which a plane   rate and 16 leaves the fine engine no room for its    section Lane size against
                 also takes 342 cycles against 256.               line fills.                                           MACS
+S2    moderate  ``make ir`` on lane eco 6 and top eco 2 read     The top's repair round (commit ba80361) drops denser  ``make ir`` in the release
+                the top's VSS share at 2.402% at the pins of     V6 arrays on the lanes' M6 pins, seven cuts at 80 nm  build's checks stage, and
+                ``u_lane7``, against the plan's 2.375% at 1.25   across each M7 strap in place of two 0.34 um apart.   sign-off's own IR check
+                times the workload, while the sum met 3%
+                (2.725%).
 ====  ========  ===============================================  ====================================================  ===========================

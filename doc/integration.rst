@@ -112,12 +112,13 @@ level  net  layer  direction   width (um)   count   centres (um)                
 =====  ===  =====  ==========  ===========  ======  ===============================  ==========
 lane   VSS  M6     horizontal  0.288        55      y = 1.053 to 292.653             5.4
 lane   VDD  M6     horizontal  0.288        55      y = 1.437 to 293.037             5.4
-top    VDD  M9     vertical    1.6          26      x = 20.2 to 1,270.2              50
-top    VSS  M9     vertical    1.6          26      x = 28.2 to 1,278.2              50
+top    VDD  M9     vertical    1.6          26      x = 21.0 to 1,271.0              50
+top    VSS  M9     vertical    1.6          26      x = 29.0 to 1,279.0              50
 =====  ===  =====  ==========  ===========  ======  ===============================  ==========
 
 The lane's M6 pins run across its core (x = 0.54 to 147.42). The top's M9 pins run from
-y = 1.071 to 398.88 (VDD) and 398.799 (VSS).
+y = 1.071 to 398.88 (VDD) and 398.799 (VSS). Their centres are those of the release
+build (section Bump map and supply grid).
 
 Clocks
 ------
@@ -292,6 +293,12 @@ bump feeds its own net's M9 strap at five IR sources, 4 um west of the bump for 
 drawn as 16 um pads over their M9 straps. The lanes are grey, the spine blue-grey and
 the south strip green.
 
+The picture, the top's M9 straps and its V6 arrays at the lanes' pins below come from
+``make docs`` on the release build, the layouts that ``make signoff`` built from a clean
+checkout of commit 716253a, with the scripts of commit 8a7a3f3. These differ from the
+signed-off top eco 2, and every other figure that ``make docs`` reads is the same on
+both builds.
+
 Lane grid
 ~~~~~~~~~
 
@@ -318,12 +325,14 @@ M1     follow-pin rails      horizontal  0.018       0.54        y = 1.080 and 1
 M2     follow-pin rails      horizontal  0.018       0.54        y = 1.080 and 1.350
 M7     straps                vertical    0.544       5.4         x = 2.080 and 3.168, 241 and 240
 M8     straps                horizontal  1.6         10          y = 3.080 and 8.080, 40 each
-M9     straps, supply pins   vertical    1.6         50          x = 28.2 and 20.2, 26 each
+M9     straps, supply pins   vertical    1.6         50          x = 29.0 and 21.0, 26 each
 =====  ====================  ==========  ==========  ==========  ==================================
 
 The M7 and M8 straps cross the whole die, lanes included, and the rails stop at the
 lanes' halos. Each bump column has one M9 strap of each net under it, VDD with its
-centre 4.8 um west of the bumps and VSS 3.2 um east.
+centre 4 um west of the bumps and VSS 4 um east, so the bump map's IR sources lie on
+the straps' centre lines. ``make grid-tables`` reads these offsets at all 104 bumps of
+each net.
 
 Via arrays
 ~~~~~~~~~~
@@ -343,8 +352,9 @@ top    M2 to M7    each M7 strap over a rail       V2 18 x 18,     1 x 15, 1 x 1
                                                    V4 24 x 24,     1 x 7               0.077
                                                    V5 24 x 32,
                                                    V6 32 x 32
-top    M6 to M7    lanes' M6 pins                  32 x 32         3 x 2               0.34 in x,
-                                                                                       0.08 in y
+top    M6 to M7    lanes' M6 pins                  32 x 32         3 x 7, or 3 x 5,    0.08
+                                                                   3 x 3 or 3 x 1 at
+                                                                   pin ends
 top    M7 to M8    strap crossings                 32 x 32         21 x 7              0.078
 top    M8 to M9    strap crossings                 40 x 40         14 x 14             0.114
 =====  ==========  ==============================  ==============  ==================  ==================
@@ -359,23 +369,42 @@ Lane to top
 
 A lane's only supply pins are its 55 M6 straps of each net. The top's M7 straps cross
 the lanes at 5.4 um, and wherever an M7 strap crosses an M6 pin of its own net the top
-drops a 3 x 2 array of V6 cuts onto it, two cuts 0.34 um apart across the 0.544 um
-strap and three 0.08 um apart in the 0.288 um pin. The eight lanes' 440 pins of each
-net get 11,990 such arrays on VDD and 12,045 on VSS, about 27 a pin. Where an M7 strap
-straddles the end of a pin, the array is cut to the overlap (one or two columns, 55 on
-VDD and 165 on VSS).
+drops a 3 x 7 array of V6 cuts onto it, seven cuts at an 80 nm pitch across the
+0.544 um strap and three 0.08 um apart in the 0.288 um pin. The eight lanes' 440 pins
+of each net get 11,990 such arrays on VDD and 12,045 on VSS, about 27 a pin. Where an
+M7 strap straddles the end of a pin, the array is cut to the overlap and holds five,
+three or one column (55 arrays of five on VDD, 55 each of five, three and one on VSS).
+That makes 251,460 cuts on VDD and 250,965 on VSS.
+
+pdngen draws these arrays with two cuts 0.34 um apart across the strap (71,940 cuts on
+each net), and the top's repair round widens them within the same M6 and M7 outline.
+The via definitions keep pdngen's names, so ``via6_7_544_288_3_2_340_80`` holds 3 x 7
+cuts.
 
 Agreement with the grid scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every layer, width, pitch and cut pitch above agrees with ``flow/tfs_lane/pdn.tcl`` and
-``flow/tfs_top/pdn.tcl``, except in two places. The stacks' V6 arrays are the repair
-round's, as above. The M9 straps stand 0.8 um west of where the top's grid script
-means them, because the script subtracts half the strap's width from an offset that
-pdngen takes as the strap's centre. The bump map's IR sources, 4 um either side of the
-bumps, therefore lie on the east edge of their straps rather than on their centres.
-All 208 bumps still have their sources on their own strap, and ``make grid-tables``
-fails if a source falls off it (seen on a copy of the map with A1 moved 10 um east).
+``flow/tfs_top/pdn.tcl``, except the top's V6 arrays, which its repair round
+(``flow/tfs_top/eco.tcl``) sets. The stacks' arrays are respaced to meet the kit's V6
+cut spacing, as above. The arrays at the lanes' pins are widened because the project's
+own IR check (``make ir`` on lane eco 6 and top eco 2) read the top's share of the drop
+at 2.402% of VSS at the pins of ``u_lane7``, against the plan's 2.375% at 1.25 times
+the workload. That drop is spread over M7, M8 and M9. In trials of psm on the
+signed-off top eco 2, a quarter of the V6 resistance brought the share to 2.334% and
+half of M7's to 2.250%, while half of V7's or V8's moved the 13.5 mV of VSS at the
+workload only to about 13.4 and 13.3 mV. The V6 arrays are the part that the repair round can change
+without routing again. The drop they leave is given in the *Kaitaia-TFS design plan*,
+section Power grid and IR.
+
+The M9 straps stand where the top's grid script places them, with their centre lines on
+the IR sources. The signed-off top eco 2 has them 0.8 um further west (centres 4.8 um
+west and 3.2 um east of the bumps, each source on a strap's east edge), because the
+script of that build subtracted half the strap's width from an offset that pdngen takes
+as the strap's centre. ``make grid-tables`` fails if a source falls off its own strap.
+On the release build it fails on a copy of the map with A1 moved 1 um east::
+
+    FAIL bump A1: IR source at x 22.0 um is off its M9 strap (20.2 to 21.8 um)
 
 Views
 -----

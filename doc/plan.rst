@@ -573,6 +573,17 @@ horizontal and M9 vertical straps. Bumps stand at a fixed 50 um pitch, VDD and V
 alternating in a checkerboard, and the committed bump map is read by both the grid
 script and the IR configuration.
 
+Where a top M7 strap crosses a lane's M6 pin of its own net, the top's repair round
+drops a V6 array of three rows at 0.08 um and seven columns at 80 nm across the
+0.544 um strap, or five, three or one column where the strap overlaps a pin's end
+(``make docs`` on the release build of commit 716253a, the *Integration notes*,
+section Lane to top). pdngen draws two columns 0.34 um apart. On lane eco 6 and top eco 2 with pdngen's
+arrays, the project's own IR check (``make ir``) read the top's VSS share at 2.402% at
+the pins of ``u_lane7`` against 2.375%, while the sum met 3% (2.725%). A trial of psm
+on that top eco 2 with the arrays widened met the top's share, at 2.337% on VSS and
+2.196% on VDD, summed with the lane 2.660% and 2.526% against 3%. The figures of record
+are those of ``make ir`` in the release build's checks stage, not of this trial.
+
 Test
 ----
 
