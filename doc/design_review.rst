@@ -44,7 +44,7 @@ R10   moderate  A 10 ns TDO budget against the next rising TCK   TDO is sampled 
                 edge left nothing.                               budget counts against it.
 R11   moderate  Counting cells at synthesis left out scan, the   MACS and the outline are set from a placed and        run record of the first
                 tree, repair and hold buffers.                   repaired run.                                         placed lane
-R12   moderate  Lane registers clocked one tree after the spine  The top's core registers are clocked at the lanes'   flat timing at both
+R12   moderate  Lane registers clocked one tree after the spine  The top's core registers are clocked at the lanes'    flat timing at both
                 registers missed prm* hold by 180 ps.            insertion delay, and lane budgets follow the top's.   corners
 R13   moderate  The kit's fakeram model ORs writes, and its      The project's own models follow the Liberty views.    bench tap (MBIST);
                 fakeregfile model is single-port.                                                                      MBIST with a planted fault
@@ -68,8 +68,8 @@ case  severity  failing case                                     fix            
                 with the others' plane 5.                        resumes at the next plane 0.
 2     serious   After rst_n, lane 7 had already accepted the     Reports carry a sequence number from the stack tag.   bench realign
                 first beat of stack N. It restarted on N+1 and   When the waiting reports disagree, the older lanes
-                stayed one stack apart from the others for good. are answered at once with zero parameters and
-                                                                 flagged, so they realign within one stack.
+                stayed one stack apart from the others for       are answered at once with zero parameters and
+                good.                                            flagged, so they realign within one stack.
 3     serious   A drift of 0.6 px a plane. The coarse estimate   Fine offsets are the two pixels that bracket the      model-check; bench sweep
                 rounded to 0 and the fine maximum fell on the    coarse estimate and one on each side (4x4 on a
                 edge of its 3x3 window in every lane, so the     12x12 window, 2,304 products), found from the
@@ -100,11 +100,11 @@ C2    serious   Two source-line registers cannot fetch the next  Four source-lin
                 plane took 250 to 296 cycles. The staging        The 768-cycle deadline is stated.
                 deadline is 768 cycles, not four slots.
 C3    serious   The agreement rule at a distance of exactly 64,  The distance is a signed 7-bit number from lane 0,    bench realign, late,
-                a lane whose tags jump, and a source that stops  so 64 is always older. A tag jump and a silent source  errors; listed as open
-                without an error.                                are outside the interface and are listed as open:
-                                                                 a timeout would also drop a lane that is only slowed
-                                                                 by egress back-pressure.
-C4    moderate  The fine engine's fills and row changes took it  One spare line register an engine, and fine search     correlator unit bench;
+                a lane whose tags jump, and a source that stops  so 64 is always older. A tag jump and a silent        errors; listed as open
+                without an error.                                source are outside the interface and are listed as
+                                                                 open: a timeout would also drop a lane that is only
+                                                                 slowed by egress back-pressure.
+C4    moderate  The fine engine's fills and row changes took it  One spare line register an engine, and fine search    correlator unit bench;
                 to 230 to 257 cycles a plane.                    wins staging over the resampler (215 cycles).         bench workload
 C5    moderate  Resampler writes that win a plane bank hold      Read-out wins the plane bank; the resampler loses     bench stall, workload
                 read-out off for up to 128 cycles.               at most 16 cycles a plane.
@@ -143,6 +143,17 @@ S1    moderate  The plan's lane of 26,000 cells (about 222,000   The level table
                 62,599 as placed. Fewer MACs do not close the    and as placed. MACS stays at 20, since 12 misses the  record *First synthesis*,
                 gap: 48,402 cells at 12 MACs, at which a plane   rate and 16 leaves the fine engine no room for its    section Lane size against
                 also takes 342 cycles against 256.               line fills.                                           MACS
+====  ========  ===============================================  ====================================================  ===========================
+
+Findings after sign-off
+-----------------------
+
+Once both levels had passed sign-off, the static IR drop of their repaired
+databases was compared with each level's share in the plan.
+
+====  ========  ===============================================  ====================================================  ===========================
+case  severity  failing case                                     fix                                                   covered by
+====  ========  ===============================================  ====================================================  ===========================
 S2    moderate  ``make ir`` on lane eco 6 and top eco 2 read     The top's repair round (commit ba80361) drops denser  ``make ir`` in the release
                 the top's VSS share at 2.402% at the pins of     V6 arrays on the lanes' M6 pins, seven cuts at 80 nm  build's checks stage, and
                 ``u_lane7``, against the plan's 2.375% at 1.25   across each M7 strap in place of two 0.34 um apart.   sign-off's own IR check

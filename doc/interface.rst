@@ -130,19 +130,19 @@ the synchronised ``presetn`` is low, which includes the two ``pclk`` cycles afte
 reset. An access to an address not listed below completes with ``pslverr`` high,
 reads zero and changes nothing.
 
-=======  =========  ======  ========  =======================================================
-offset   name       access  reset     fields
-=======  =========  ======  ========  =======================================================
+=======  =========  ======  ==========  =======================================================
+offset   name       access  reset       fields
+=======  =========  ======  ==========  =======================================================
 0x000    ID         RO      0x54465301  block identifier
-0x004    CTRL       RW      0x1       [0] resampling enabled, [1] interrupt enabled
-0x008    GAIN       RW      0x100     [8:0] tracker gain ``g``, 0 to 256 (larger values read back as written and act as 256)
-0x00C    MINSCORE   RW      0x01      [7:0] least peak score accepted as valid
-0x010    STATUS     R/W1C   0x0       [7:0] protocol error in lane ``i``, [15:8] lane ``i`` answered as misaligned, [16] configuration copy in progress (RO), [17] core shadow loaded (RO)
-0x014    SHIFT_X    RO      0x0       filtered step ``sx``, 2^-12 pixel, sign-extended
-0x018    SHIFT_Y    RO      0x0       filtered step ``sy``, 2^-12 pixel, sign-extended
-0x01C    MAG_STEP   RO      0x0       filtered magnification step ``m``, 2^-24, sign-extended
-0x020    FITS       RO      0x0       fits since the core reset, modulo 2^32
-=======  =========  ======  ========  =======================================================
+0x004    CTRL       RW      0x1         [0] resampling enabled, [1] interrupt enabled
+0x008    GAIN       RW      0x100       [8:0] tracker gain ``g``, 0 to 256 (larger values read back as written and act as 256)
+0x00C    MINSCORE   RW      0x01        [7:0] least peak score accepted as valid
+0x010    STATUS     R/W1C   0x0         [7:0] protocol error in lane ``i``, [15:8] lane ``i`` answered as misaligned, [16] configuration copy in progress (RO), [17] core shadow loaded (RO)
+0x014    SHIFT_X    RO      0x0         filtered step ``sx``, 2^-12 pixel, sign-extended
+0x018    SHIFT_Y    RO      0x0         filtered step ``sy``, 2^-12 pixel, sign-extended
+0x01C    MAG_STEP   RO      0x0         filtered magnification step ``m``, 2^-24, sign-extended
+0x020    FITS       RO      0x0         fits since the core reset, modulo 2^32
+=======  =========  ======  ==========  =======================================================
 
 Writing 1 to a STATUS bit in [15:0] clears it. An event that arrives in the same
 cycle as the clear of its bit sets the bit again. ``irq`` is high while CTRL[1] is
@@ -231,37 +231,37 @@ tfs_lane ports
 
 The partition's ports are those of one top-level lane plus the spine interface.
 
-=============  ===  =====  ============================================================
-port           dir  width  function
-=============  ===  =====  ============================================================
-clk            in   1      core clock
-rst_n          in   1      synchronised core reset from the top, active low
-pix_*          in   as top ingress stream, with ``pix_tready`` out
-stk_*          out  as top egress stream, with ``stk_tready`` in
-rpt_valid      out  1      report strobe, one cycle
-rpt_stack      out  4      stack tag
-rpt_plane      out  3      focal-plane number
-rpt_dx         out  10     peak x, 1/64 pixel, signed
-rpt_dy         out  10     peak y, 1/64 pixel, signed
-rpt_score      out  8      peak score, 0 for an invalid peak
-prm_valid      in   1      parameter strobe, one cycle
-prm_plane      in   3      focal-plane number
-prm_dx         in   12     shift x, 1/64 pixel, signed
-prm_dy         in   12     shift y, 1/64 pixel, signed
-prm_mag        in   16     magnification less one, 2^-16, signed
-cfg_valid      in   1      shadow loaded
-cfg_resample   in   1      resampling enabled
-cfg_min_score  in   8      least valid score
-sts_error      out  1      protocol-error event, one cycle
-bist_mode      in   1      memory BIST mode
-bist_start     in   1      BIST start, runs once while high with ``bist_mode``
-bist_done      out  1      BIST finished
-bist_fail      out  11     fail flag of each macro
-test_mode      in   1      scan test mode
-scan_en        in   1      scan shift enable
-scan_in        in   4      chain inputs
-scan_out       out  4      chain outputs
-=============  ===  =====  ============================================================
+=============  ===  ======  ============================================================
+port           dir  width   function
+=============  ===  ======  ============================================================
+clk            in   1       core clock
+rst_n          in   1       synchronised core reset from the top, active low
+pix_*          in   as top  ingress stream, with ``pix_tready`` out
+stk_*          out  as top  egress stream, with ``stk_tready`` in
+rpt_valid      out  1       report strobe, one cycle
+rpt_stack      out  4       stack tag
+rpt_plane      out  3       focal-plane number
+rpt_dx         out  10      peak x, 1/64 pixel, signed
+rpt_dy         out  10      peak y, 1/64 pixel, signed
+rpt_score      out  8       peak score, 0 for an invalid peak
+prm_valid      in   1       parameter strobe, one cycle
+prm_plane      in   3       focal-plane number
+prm_dx         in   12      shift x, 1/64 pixel, signed
+prm_dy         in   12      shift y, 1/64 pixel, signed
+prm_mag        in   16      magnification less one, 2^-16, signed
+cfg_valid      in   1       shadow loaded
+cfg_resample   in   1       resampling enabled
+cfg_min_score  in   8       least valid score
+sts_error      out  1       protocol-error event, one cycle
+bist_mode      in   1       memory BIST mode
+bist_start     in   1       BIST start, runs once while high with ``bist_mode``
+bist_done      out  1       BIST finished
+bist_fail      out  11      fail flag of each macro
+test_mode      in   1       scan test mode
+scan_en        in   1       scan shift enable
+scan_in        in   4       chain inputs
+scan_out       out  4       chain outputs
+=============  ===  ======  ============================================================
 
 A lane sends its reports in plane order, at most four ahead of the parameters it
 has received, and each report is answered by exactly one parameter strobe for the

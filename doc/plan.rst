@@ -178,19 +178,19 @@ A lane takes one 48-bit beat (four 12-bit pixels) a cycle. A line is eight beats
 and a plane is 32 lines, or 256 beats. One plane slot is therefore 256 cycles, and
 a stack of eight planes is 2,048 cycles.
 
-==============  ====================================================================  ==============================
-unit            function                                                              storage
-==============  ====================================================================  ==============================
-lane_ingress    skid buffer, beat, line and plane counting, protocol checks, resync   two beats
-lane_decimator  packs eight pixels a word into the staging banks, 2x2 box filter,     2 staging banks (256x128),
-                plane mean                                                            1 decimated store (128x64)
-lane_correlator coarse and fine search, subpixel fit, peak report                     line registers
-lane_resampler  bilinear resampling of one plane with its parameter set               two source-line registers
-lane_stackbuf   writes resampled planes into the plane banks, reads stacks out        8 plane banks (256x128),
-                                                                                      8 holding registers
-lane_control    plane tokens, staging slots, parameter sets, back-pressure            small
-lane_mbist      March C- on all eleven macros in parallel                             none
-==============  ====================================================================  ==============================
+===============  ====================================================================  ==============================
+unit             function                                                              storage
+===============  ====================================================================  ==============================
+lane_ingress     skid buffer, beat, line and plane counting, protocol checks, resync   two beats
+lane_decimator   packs eight pixels a word into the staging banks, 2x2 box filter,     2 staging banks (256x128),
+                 plane mean                                                            1 decimated store (128x64)
+lane_correlator  coarse and fine search, subpixel fit, peak report                     line registers
+lane_resampler   bilinear resampling of one plane with its parameter set               two source-line registers
+lane_stackbuf    writes resampled planes into the plane banks, reads stacks out        8 plane banks (256x128),
+                                                                                       8 holding registers
+lane_control     plane tokens, staging slots, parameter sets, back-pressure            small
+lane_mbist       March C- on all eleven macros in parallel                             none
+===============  ====================================================================  ==============================
 
 Each plane passes through the lane as a token that carries its focal-plane number
 ``k``, its stack tag and a ``missing`` flag. In the slot in which plane ``k``
@@ -217,7 +217,7 @@ memory        macro       word                                                ad
 ============  ==========  ==================================================  ==========================
 staging E, O  256x128 SP  pixels ``8w`` to ``8w+7`` of one line, 16 bits      ``{k mod 4, line/2, w}``
                           each, pixel ``8w+j`` in bits ``16j+15:16j``
-decimated     128x64 2P   decimated pixels ``8h`` to ``8h+7`` of one line,   ``{k mod 4, Y, h}``
+decimated     128x64 2P   decimated pixels ``8h`` to ``8h+7`` of one line,    ``{k mod 4, Y, h}``
                           8 bits each
 plane bank k  256x128 SP  eight resampled pixels of plane ``k``               ``{stack buffer, y, w}``
 ============  ==========  ==================================================  ==========================
