@@ -95,8 +95,8 @@ signoff:
 	$(STAGE) views -i views.mk -i flow -i constraints -u lane-views -u top-eco -- \
 	  $(MAKE) views
 	$(STAGE) signoff-lane $(SIGNOFF_INPUTS) -u lane-views -- \
-	  signoff run signoff/tfs_lane.toml -j $(RELEASE_JOBS) --release --record --out build/signoff/tfs_lane
+	  signoff run signoff/tfs_lane.toml -j $(RELEASE_JOBS) --release --out build/signoff/tfs_lane
 	$(STAGE) signoff-top $(SIGNOFF_INPUTS) -u top-eco -u signoff-lane -- \
-	  signoff run signoff/tfs_top.toml -j $(RELEASE_JOBS) --release --record --out build/signoff/tfs_top
+	  signoff run signoff/tfs_top.toml -j $(RELEASE_JOBS) --release --out build/signoff/tfs_top
 	$(STAGE) checks -i checks.mk -i gate.mk -i scripts -i tests -i tb -i bumps -u signoff-top -- \
 	  $(MAKE) flat-timing ir-activity ir metrics scan-sim bist-sim tap-sim drift-loop
