@@ -333,6 +333,39 @@ class ErrorCase(Case):
         return planes
 
 
+class CutCase(Case):
+    """a first stack cut by a core reset after plane 3, then the stacks that are checked, with the
+    scene's planes from 0 as if the first stack were not there. the first stack steps up by 2.5 px
+    a plane, so that the resampling of its plane 3 reads source line 0 for its first lines."""
+
+    PLANES_KEPT = 4
+    LINES_ON_ZERO = 6
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, resets=[[self.PLANES_KEPT * BEATS_PER_PLANE] * LANES], **kwargs)
+        count = PLANES
+        self.first = Scene(Texture(self.seed + 100), [0.0] * count, [-2.5] * count, [0.0] * count)
+
+    def tiles(self, scene, stack, number):
+        if stack == 0:
+            return self.first.planes(number)
+        return scene.planes(PLANES * (stack - 1) + number)
+
+    def edit(self, planes):
+        for lane in range(LANES):
+            planes[lane][0][self.PLANES_KEPT:] = [[] for _ in range(PLANES - self.PLANES_KEPT)]
+        return planes
+
+    def check(self, block):
+        problems = []
+        for lane in block.lanes:
+            plane = lane.stacks[0].planes[self.PLANES_KEPT - 1]
+            _, dy, _ = plane.parameters
+            if dy > -64 * self.LINES_ON_ZERO:
+                problems.append(f"lane {lane.index} resamples plane {plane.number} of the cut stack at dy {dy}")
+        return problems
+
+
 class RealignCase(Case):
     def edit(self, planes):
         for lane in range(LANES - 1):
@@ -359,7 +392,8 @@ def cases():
              resets=[[reset_point] * LANES], expected_stacks=[4] * LANES),
         Case("apb", 4, 8, constant_steps(-0.30, -0.35, 2e-4),
              [config(), config(), config(gain=96), config(gain=96, min_score=40)]),
-        Case("tap", 1, 9, constant_steps(0.40, 0.10, 0.0), [config()]),
+        CutCase("tap", 2, 9, constant_steps(0.40, 0.10, 0.0), [config()] * 2, first_tag=15,
+                expected_stacks=[1] * LANES),
         RealignCase("realign", 3, 10, workload_steps, [config()] * 3, first_tag=14,
                     resets=[[STACK_BEATS] * (LANES - 1) + [STACK_BEATS + 1]],
                     expected_stacks=[2] * (LANES - 1) + [1], expected_status=0x7F00),

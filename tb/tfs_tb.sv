@@ -29,6 +29,14 @@ module tfs_tb;
   localparam int STALL_BEAT = STACK_BEATS + 300;
   localparam int STALL_CYCLES = 2000;
 
+  // the tap run's first stack ends after plane 3, and the core reset falls this many clk cycles
+  // after lane 0's last beat of it, while the lanes' resamplers hold source line 0 in their top
+  // line register for the first lines of plane 3, the line that the next plane 0 needs first.
+  // that lasts from about 497 to 533 cycles after the beat, so a change of the lane's latency
+  // can move the reset out of it without any run failing.
+  localparam int CUT_BEATS = 4 * 256;
+  localparam int CUT_DELAY = 515;
+
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] GAIN = 12'h008;
@@ -984,6 +992,22 @@ module tfs_tb;
     hold_off = 1'b0;
   endtask
 
+  // a line register whose line number survived the reset must still be loaded again
+  task automatic cut_first_stack();
+    foreach (stop_stack[i])
+      stop_stack[i] = 1;
+    @(posedge clk);
+    #(DRIVE);
+    source_enable = '1;
+    while (source_accepted[0] < CUT_BEATS)
+      @(posedge clk);
+    wait_clk(CUT_DELAY);
+    for (int i = 0; i < LANES; i++)
+      if (source_accepted[i] != CUT_BEATS)
+        fail($sformatf("lane %0d took %0d beats of the cut stack, not %0d", i, source_accepted[i], CUT_BEATS));
+    pulse_core_reset(20);
+  endtask
+
   // status, W1C and irq once traffic has ended
   task automatic status_checks(input logic [15:0] bits);
     logic [15:0] lowest;
@@ -1104,7 +1128,7 @@ module tfs_tb;
     final_checks();
   endtask
 
-  // tap, memory BIST and one stack afterwards
+  // tap, memory BIST, then a stack cut after plane 3 and one stack afterwards
   task automatic tap_run();
     logic [127:0] captured;
     logic [3:0]   others [4];
@@ -1186,9 +1210,7 @@ module tfs_tb;
     check_copy_done("after the memory BIST");
     check_config("after the memory BIST");
 
-    @(posedge clk);
-    #(DRIVE);
-    source_enable = '1;
+    cut_first_stack();
     keep_ready = 1'b1;
     wait_traffic_done();
     final_checks();
