@@ -8,9 +8,9 @@ pins on the north and south edges and its supply taken from bumps straight above
 The ports and their behaviour are specified in the *Kaitaia-TFS interface*, and the
 budgets in the *Kaitaia-TFS design plan*.
 
-The pin, outline and grid figures in these notes were read from the signed-off
-databases of lane eco 6 and top eco 2 (``build/tfs_lane/eco/6_final.odb`` and
-``build/tfs_top/eco/6_final.odb``) by ``make docs``, which runs
+The pin, outline and grid figures in these notes were read from the databases of
+release 1.0, lane eco 6 and top eco 2 (``build/tfs_lane/eco/6_final.odb`` and
+``build/tfs_top/eco/6_final.odb``), by ``make docs``, which runs
 ``scripts/pin_table.tcl`` and ``scripts/grid_table.tcl`` in OpenROAD on one thread and
 writes its tables to ``build/docs`` (scripts of commit 8a7a3f3). Coordinates are in um
 from the lower left corner of the level's outline.
@@ -295,9 +295,9 @@ the south strip green.
 
 The picture, the top's M9 straps and its V6 arrays at the lanes' pins below come from
 ``make docs`` on the release build, the layouts that ``make signoff`` built from a clean
-checkout of commit 716253a, with the scripts of commit 8a7a3f3. These differ from the
-signed-off top eco 2, and every other figure that ``make docs`` reads is the same on
-both builds.
+checkout of commit 716253a, with the scripts of commit 8a7a3f3. They differ from the
+top eco 2 of the earlier whole sign-off runs, and every other figure that ``make docs``
+reads is the same on both builds.
 
 Lane grid
 ~~~~~~~~~
@@ -449,7 +449,7 @@ hand-off files, one of which it did not catch.
 Status
 ------
 
-Both levels are signed off. The machine's ``signoff`` command gives SIGNOFF PASS on the
-lane's whole run on eco 6 and on the top's whole run on eco 2 with those lanes, and
-again on both built from a clean checkout (the record *Rebuild from a clean
-checkout*). The views above are being built from those layouts.
+Release 1.0 is signed off. ``make signoff`` built both levels from a clean checkout, and
+``signoff run --release`` gave SIGNOFF PASS on the lane and on the top with its eight
+lanes (the record *Release build and whole runs with the outline*). The views above are
+those of that build.

@@ -12,59 +12,64 @@ commit 4889e4c, and a later RTL change names its reason in its commit message.
 
 <img src="runs/tfs_top_route12_layout.png" width="650" alt="routed tfs_top with its eight lanes">
 
+## Status
+
+Release 1.0 is signed off. `make signoff` built it from a clean checkout, its last
+invocation at commit 54cdcd2, and both levels' `signoff run --release` gave SIGNOFF PASS
+(lane 28 checks passed, top 29, each with the specification's outline goals and the
+record check), followed by every one of the project's own checks. Nothing is listed in
+`signoff/pending`. Commits after 54cdcd2 change documents and the bench's tap run
+(commit 411ec11), not the design or its layout.
+
 ## Targets and measured results
 
-Each figure is from the latest run whose record gives it. A whole run is `signoff run` with the
-specification's outline goals and `--record`, on lane eco 6 at commit 27ba67a or on top
-eco 2 with those lanes at commit c132bd5 (the record *Release build and whole runs with
-the outline*). Earlier runs of every target are in the record *Build history*.
+Release 1.0 is the build of `make signoff` from a clean checkout, its last invocation at
+commit 54cdcd2 (the record *Release build and whole runs with the outline*). "Release" in
+the table below names that build's `signoff run --release` of a level or the project's own
+checks in its last stage. Earlier runs of every target are in the record *Build history*.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| planes a lane accepts, sustained | one every 256 cycles (`plane_cycles_over_rate` at most 1) | 256.00 cycles a plane, 20 MACs | bench in the whole runs, 27ba67a and c132bd5 |
-| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles on the RTL and the netlist | `make drift-loop` on the rebuilt netlists, 8fda272 |
-| lane utilisation | 53% | 53.0% placed, 56.0% routed, in 147.96 x 294.84 um | rebuilt lane placement and route, 196f7e6 |
+| planes a lane accepts, sustained | one every 256 cycles (`plane_cycles_over_rate` at most 1) | 256.00 cycles a plane, 20 MACs | bench in the release's top run, 54cdcd2 |
+| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles on the RTL and the netlist | `make drift-loop` in the release, 54cdcd2 |
+| lane utilisation | 53% | 53.0% placed, 56.0% routed, in 147.96 x 294.84 um | lane route 6, repeated by the release's lane stage, 172794c |
 | lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.12 ps | rebuilt lane placement, 196f7e6 |
-| lane routed, DRC | none | 0 violations, 354,258 um of wire | lane whole run, 27ba67a |
-| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.862 ps, hold +1.43 ps | lane whole run, 27ba67a |
-| lane port registers' clock arrival | within 47 ps of their mean | within | lane whole run, 27ba67a |
-| lane clock slew at SS | at most 0.32 ns | within, macro clock gates at ICGx2 | lane whole run, 27ba67a |
+| lane routed, DRC | none | 0 violations, 354,258 um of wire; no judged marker of the kit's deck | release lane run, 54cdcd2 |
+| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.862 ps, hold +1.43 ps | release lane run, 54cdcd2 |
+| lane port registers' clock arrival | within 47 ps of their mean | within | release lane run, 54cdcd2 |
+| lane clock slew at SS | at most 0.32 ns | within, macro clock gates at ICGx2 | release lane run, 54cdcd2 |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | -41.5 ps (`clk` group) | top place 9, 13b2183 |
 | top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair | rebuilt top cts 12, 196f7e6 |
-| top routed, DRC | none | 0 violations, 586,036 um of wire; the kit's deck finds no judged marker on 1,040 of 5,200 windows | top whole run, c132bd5 |
-| top timing at sign-off | slack at least 0 in every mode and corner | setup +12.6 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF | top whole run, c132bd5 |
-| top slew | at most 0.32 ns | 0.316 ns at worst (`_20672_/A`, SS) | top whole run, c132bd5 |
-| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` on the rebuilt top eco 2, bbd02c3 |
-| SLVT share of cells | at most 28% | lane 7.9%, top 8.6%, block 7.9% (42,353 of 534,009) | `make metrics` on the rebuilt lane eco 6 and top eco 2, bbd02c3 |
-| lane cells at synthesis | at most 52,000 | 51,526 | lane whole run, 27ba67a |
+| top routed, DRC | none | 0 violations, 586,036 um of wire; no judged marker on 1,040 of 5,200 windows | release top run, 54cdcd2 |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup +14.9 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF | release top run, 54cdcd2 |
+| top slew | at most 0.32 ns | 0.3159 ns at worst (`_20672_/A`, SS) | release top run, 54cdcd2 |
+| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` in the release, 54cdcd2 |
+| SLVT share of cells | at most 28% | lane 7.89%, top 8.60%, block 7.93% (42,353 of 534,009) | `make metrics` in the release, 54cdcd2 |
+| lane cells at synthesis | at most 52,000 | 51,526 | release lane run, 54cdcd2 |
 | top cells at synthesis, own logic | planned 28,000 | 21,010 | `make top-synth` in CI, e5b0f89 |
-| bench on the RTL, both levels | every run passes | 10 of 10 runs pass | bench in the whole runs, 27ba67a and c132bd5 |
-| coverage | 90% of lines and branches | top 99.6% and 97.2%, lane 99.4% and 99.1% | `make coverage`, e0e5f3f |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control | top whole run, c132bd5 |
-| routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on random cycles | `signoff --only structure,rtl` on lane route 5, 89e91de |
+| bench on the RTL, both levels | every run passes | 10 of 10 runs pass at each level | release runs, 54cdcd2 |
+| coverage | 90% of lines and branches | top 99.79% and 97.48%, lane 99.69% and 99.46% | release runs, 54cdcd2 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 16 of 20 (17 of 20 with the tap run of 411ec11) | release runs, 54cdcd2; the record *Surviving mutants of the lane* |
+| routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on 20,000 random cycles | release lane run, 54cdcd2 |
 | control outputs after reset, four-state | none unknown | none unknown | `make xprop`, 4bffd8b |
-| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim` on the rebuilt netlists, 8fda272 |
-| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes; a stuck bit in lane 5, macro 9 sets only flag 64 | `make bist-sim tap-sim` on the rebuilt netlists, 8fda272 |
+| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim` in the release, 54cdcd2 |
+| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a planted stuck bit sets only its macro's flag | `make bist-sim tap-sim` in the release, 54cdcd2 |
 | paths at the lane's macro pins (estimate) | slack at least 0 | +28.8 ps of setup at SS, +11.4 ps of hold at FF | `make macro-paths` on lane eco 6, bd15f3a |
-| outline | lane at most 43,700 um2, top at most 520,000 um2 | 43,624.5 and 520,000 um2 | whole runs, 27ba67a and c132bd5 |
-| static IR drop at 1.25 times peak power, top and lane summed (estimate) | at most 3% per rail, shared as 2.375% top and 0.625% lane | summed 2.588% (VDD, `u_lane0`) and 2.725% (VSS, `u_lane7`); the top's VSS share 2.402% against 2.375%, **IR FAIL** | `make ir` on lane eco 6 and top eco 2, 795599c and 68a1309 |
-| static IR at sign-off (estimate) | lane at most 0.5%, top at most 1.9% per rail | lane 0.265% and 0.275%, top 1.8146% and 1.8996% | whole runs, 27ba67a and c132bd5 |
-| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.0 ps at SS, hold +1.4 ps at FF | `make flat-timing` on the rebuilt lane eco 6 and top eco 2, bbd02c3 |
-
-## Status
-
-Both levels are signed off. `signoff` gives SIGNOFF PASS on whole runs with the outline
-goals and `--record`, on lane eco 6 (commit 27ba67a) and on top eco 2 with those lanes
-(commit c132bd5). Release 1.0 is not cut yet. The project's own IR check fails on the
-top's VSS share, as listed in `signoff/pending`.
+| outline | lane at most 43,700 um2, top at most 520,000 um2 | 43,624.5 and 520,000 um2 | release runs, 54cdcd2 |
+| static IR drop at 1.25 times peak power, top and lane summed (estimate) | at most 3% per rail, shared as 2.375% top and 0.625% lane | summed 2.515% (VDD, `u_lane0`) and 2.643% (VSS, `u_lane7`); the top's share 2.192% and 2.320% | `make ir` in the release, 54cdcd2 |
+| static IR at sign-off (estimate) | lane at most 0.5%, top at most 1.9% per rail | lane 0.265% and 0.275%, top 1.7556% and 1.8471% | release runs, 54cdcd2 |
+| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.7 ps at SS, hold +1.4 ps at FF | `make flat-timing` in the release, 54cdcd2 |
+| hand-off views and their constraints | stand-alone SDC that times as the project's constraints do | every endpoint and input port agrees at slow and fast, 123 passed | `make views` in the release, 54cdcd2; the record *Hand-off views* |
 
 ## Open items
 
-- The top's share of the static drop on VSS is 2.402% at `u_lane7`'s supply pins against
-  2.375%, while the summed drop meets 3% in every lane instance (`signoff/pending`).
 - The memory macros have typical views only. Their slack at the slow and fast corners and
   their power (38.18 of a lane's 58.48 mW) are estimates, and so are the IR figures that
   rest on that power.
+- Four of the lane's mutants survive the bench. The record *Surviving mutants of the
+  lane* argues, from measurements and not by proof, that none changes an output, and the
+  tap run's stimulus that catches a fifth depends on the lane's latency.
+- Sign-off's DRC deck samples 1,040 of the top's 5,200 windows and 90 of the lane's 450.
 
 ## Use
 
