@@ -20,12 +20,12 @@ tfs_top,core_area_um2,516162
 tfs_top,die_area_um2,520000
 tfs_top,excepted_endpoints,3232
 tfs_top,exceptions,22
-tfs_top,hold_slack_ns,0.009502
+tfs_top,hold_slack_ns,0.009519
 tfs_top,max_delays_ns,33.943
 tfs_top,period_ns,0.943
 tfs_top,plane_cycles_over_rate,0
 tfs_top,power_mw,477.686
-tfs_top,setup_slack_ns,0.012601
+tfs_top,setup_slack_ns,0.014859
 tfs_top,synth_cells,22132
 tfs_top,timed_endpoints,34459
 tfs_top,wire_length_um,586036

@@ -131,6 +131,18 @@ top's setup at SS on ``stk4_tready`` rose by 2.26 ps with the same routing (586,
 sign-off's count), so it comes from the extraction of the wires beside the changed
 straps. That cause was not traced further.
 
+Whole runs with the record on the release
+-----------------------------------------
+
+The release runs compare their figures with ``runs/signoff.csv`` and cannot write it, so
+the top's whole run was made again with ``--record`` on the release's layouts, from a
+clone of commit fa14065 (the release's design and layout, with the bench's tap run of
+commit 411ec11) with ``-j 10``. It gave ``SIGNOFF PASS tfs_top: 28 passed`` in 94 minutes,
+with both goals, levels on the release's lane run and mutants 30 of 30 and 20 of 20.
+It wrote the top's setup slack of +14.859 ps and hold slack of +9.519 ps into the record,
+which held +12.601 ps and +9.502 ps from the run on the earlier grid. Every other figure of
+the record is unchanged.
+
 The project's own checks
 ------------------------
 
