@@ -142,6 +142,9 @@ with both goals, levels on the release's lane run and mutants 30 of 30 and 20 of
 It wrote the top's setup slack of +14.859 ps and hold slack of +9.519 ps into the record,
 which held +12.601 ps and +9.502 ps from the run on the earlier grid. Every other figure of
 the record is unchanged.
+The lane's whole run with ``--record`` from the same clone (``-j 3``, 60 minutes) gave
+``SIGNOFF PASS tfs_lane: 27 passed`` with its goal, left every figure of the record as it
+was, and caught 17 of the 20 control mutants with the later bench.
 
 The project's own checks
 ------------------------

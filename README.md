@@ -19,7 +19,9 @@ invocation at commit 54cdcd2, and both levels' `signoff run --release` gave SIGN
 (lane 28 checks passed, top 29, each with the specification's outline goals and the
 record check), followed by every one of the project's own checks. Nothing is listed in
 `signoff/pending`. Commits after 54cdcd2 change documents and the bench's tap run
-(commit 411ec11), not the design or its layout.
+(commit 411ec11), not the design or its layout. Both levels' whole runs with `--record` on
+the release's layouts at commit fa14065, with that bench, also give SIGNOFF PASS (lane 27
+checks passed, top 28).
 
 ## Targets and measured results
 
