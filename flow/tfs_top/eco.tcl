@@ -3,7 +3,8 @@
 # times the layout with the flow's own extraction: cells that drive too much slew, or lie on a
 # path too close to its setup limit, take the SLVT cell of the same layout, and a net whose wire
 # alone still sets too much slew gets a buffer half way, whose two nets alone are routed again.
-# Every other wire stands as it is.
+# A register on a port path of the core clock that the tree clocks too early gets buffers on its
+# clock pin. Every other wire stands as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -325,7 +326,18 @@ foreach marker $markers {
 utl::info FLW 953 "[llength $markers] markers of the detailed route, beside [dict size $drc_nets] signal\
   nets; [dict size $moves] cells move"
 
-if {[dict size $splits] > 0 || [dict size $drc_nets] > 0} {
+# registers on the core clock's port paths that the tree clocks too far from the mean arrival get
+# buffers on their clock pins (port_clocks.tcl); the nets whose pins change are routed again alone
+source [file join [file dirname [info script]] port_clocks.tcl]
+set port_result [port_clocks::mend clk]
+set port_buffers [dict get $port_result buffers]
+foreach name [dict get $port_result nets] {
+  dict set drc_nets $name 1
+}
+utl::info FLW 967 "[llength $port_buffers] buffers on port registers' clock pins, beside\
+  [llength [dict get $port_result nets]] clock nets"
+
+if {[dict size $splits] > 0 || [dict size $drc_nets] > 0 || [llength $port_buffers] > 0} {
   source [file join [file dirname [info script]] route_alone.tcl]
   remove_fillers
   set route_nets {}
@@ -353,7 +365,7 @@ if {[dict size $splits] > 0 || [dict size $drc_nets] > 0} {
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_split_* [$inst getName]]
-        && ![dict exists $moves [$inst getName]]} {
+        && ![string match port_clock_* [$inst getName]] && ![dict exists $moves [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -365,7 +377,7 @@ if {[dict size $splits] > 0 || [dict size $drc_nets] > 0} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_places $name] && [dict get $before_places $name] ne [$inst getLocation]
-        && ![dict exists $moves $name]} {
+        && ![dict exists $moves $name] && ![string match port_clock_* $name]} {
       utl::error FLW 948 "$name moved in the legalisation of the round's cells"
     }
   }
