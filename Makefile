@@ -75,7 +75,8 @@ LANE_VIEW_INPUTS = -i flow/tfs_lane/views.tcl -i flow/tfs_lane/views.sdc
 TOP_INPUTS = -i rtl -i constraints/tfs_top_common.sdc -i constraints/tfs_top_flow.sdc -i bumps/tfs_top_bumps.csv \
 	$(addprefix -i flow/tfs_top/,config.mk floorplan.tcl fences.tcl pdn.tcl scan.tcl repair.tcl \
 	  report.tcl lane_views.tcl lane_views.sdc clock_wires.tcl clock.tcl)
-TOP_ECO_INPUTS = $(addprefix -i flow/tfs_top/,eco.tcl port_clocks.tcl route_alone.tcl route_alone_session.tcl def_wiring.py)
+TOP_ECO_INPUTS = $(addprefix -i flow/tfs_top/,eco.tcl port_clocks.tcl route_alone.tcl route_alone_session.tcl \
+	route_check_session.tcl def_wiring.py)
 RELEASE_JOBS ?= 12
 # the lane's run goes beside the top's routing on 8 threads
 LANE_RELEASE_JOBS ?= 6

@@ -385,12 +385,84 @@ if {[dict size $splits] > 0 || [dict size $drc_nets] > 0 || [llength $port_buffe
     if {[dict get $before_places $name] eq [$inst getLocation]} {
       utl::error FLW 956 "$name came back to its place in the legalisation"
     }
-    utl::info FLW 955 "$name moved from [dict get $before_places $name] to [$inst getLocation]"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set drc_nets [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
+    }
+  }
+
+  # A moved cell's pins can land beside the wiring of a net that it does not touch, which the
+  # route of its own nets neither sees nor mends: on route 14 the flip-flop's scan enable pin bar
+  # came 8 nm from a via of _10490_ on the same M2 track. With its own nets' wiring taken away,
+  # the router's check runs around the cell, and a marker
+  # on one of its nets sends the cell to the next place along its row, 2, -2, 4, -4, 6 or -6 um
+  # from where it stood, legalised alone.
+  set index 0
+  dict for {name inst} $moves {
+    set own {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set own [$net getName] 1
+      }
+    }
+    lassign [dict get $before_places $name] x0 y0
+    set placed 0
+    foreach offset {2 -2 4 -4 6 -6} {
+      if {$offset != 2} {
+        $inst setLocation [expr {$x0 + [ord::microns_to_dbu $offset]}] $y0
+        set others {}
+        foreach other [$block getInsts] {
+          if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+            lappend others $other
+          }
+        }
+        detailed_placement
+        foreach other $others {
+          $other setPlacementStatus PLACED
+        }
+        if {[$inst getLocation] eq [list $x0 $y0]} {
+          continue
+        }
+      }
+      set box [$inst getBBox]
+      set margin [ord::microns_to_dbu 1.0]
+      set report [lindex [route_alone::drc [list [expr {[$box xMin] - $margin}] \
+        [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] \
+        $::env(REPORTS_DIR)/eco_move_check_$index] 0]
+      incr index
+      set against 0
+      foreach marker [route_alone::marker_nets $report] {
+        foreach net [lindex $marker 1] {
+          if {[dict exists $own $net]} {
+            incr against
+            break
+          }
+        }
+      }
+      if {$against == 0} {
+        set placed 1
+        break
+      }
+      utl::info FLW 932 "$name at [$inst getLocation]: $against markers of the router's check on its\
+        pins, so it moves on"
+    }
+    if {!$placed} {
+      utl::error FLW 933 "$name finds no place within 6 um where its pins meet the router's check"
+    }
+    utl::info FLW 955 "$name moved from [dict get $before_places $name] to [$inst getLocation]"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_places $name] && [dict get $before_places $name] ne [$inst getLocation]
+        && ![dict exists $moves $name] && ![string match port_clock_* $name]} {
+      utl::error FLW 934 "$name moved in the legalisation of a moved cell"
     }
   }
 
@@ -419,24 +491,57 @@ if {[dict size $splits] > 0 || [dict size $drc_nets] > 0 || [llength $port_buffe
   }
 
   # the nets routed alone in a session of their own from a DEF of this database, without the
-  # fill cells, whose outlines hold no metal but the rails
+  # fill cells, whose outlines hold no metal but the rails, and their wiring copied back. The
+  # signal nets that the router's check then finds against them are routed alone with them in a
+  # further session, three sessions at most.
   set ::env(ROUTE_DEF) $::env(ECO_RESULTS)/eco_alone.def
   set ::env(ROUTE_ROUTED_DEF) $::env(ECO_RESULTS)/eco_alone_routed.def
-  set ::env(ROUTE_NETS) $route_nets
   set ::env(ROUTE_DRC) $::env(REPORTS_DIR)/eco_route_drc.rpt
   set wiring $::env(ECO_RESULTS)/eco_alone_wiring.txt
-  write_def $::env(ROUTE_DEF)
-  file delete -force $::env(ROUTE_ROUTED_DEF) $wiring
-  exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
-    [file join [file dirname [info script]] route_alone_session.tcl] \
-    >& $::env(LOG_DIR)/eco_route_alone.log
-  exec python3 [file join [file dirname [info script]] def_wiring.py] $::env(ROUTE_ROUTED_DEF) \
-    {*}$::env(ROUTE_NETS) > $wiring
-  set copied [route_alone::load_wiring $wiring]
-  if {$copied != [llength $route_nets]} {
-    utl::error FLW 988 "$copied nets' wiring came back from the route, not [llength $route_nets]"
+  set pending $route_nets
+  set route_nets {}
+  for {set session 1} {1} {incr session} {
+    set ::env(ROUTE_NETS) $pending
+    write_def $::env(ROUTE_DEF)
+    file delete -force $::env(ROUTE_ROUTED_DEF) $wiring
+    exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+      [file join [file dirname [info script]] route_alone_session.tcl] \
+      >& $::env(LOG_DIR)/eco_route_alone_$session.log
+    exec python3 [file join [file dirname [info script]] def_wiring.py] $::env(ROUTE_ROUTED_DEF) \
+      {*}$pending > $wiring
+    set copied [route_alone::load_wiring $wiring]
+    if {$copied != [llength $pending]} {
+      utl::error FLW 988 "$copied nets' wiring came back from the route, not [llength $pending]"
+    }
+    utl::info FLW 989 "session $session: the wiring of $pending copied from the route"
+    lappend route_nets {*}$pending
+    lassign [route_alone::check $route_nets $::env(REPORTS_DIR)/eco_route_check_$session] stuck extra
+    if {$stuck > 0} {
+      utl::error FLW 987 "$stuck markers beside the nets routed alone that no route mends\
+        ($::env(REPORTS_DIR)/eco_route_check_${session}_*.rpt)"
+    }
+    if {[llength $extra] == 0} {
+      break
+    }
+    if {$session == 3} {
+      utl::error FLW 998 "the router's check still finds markers against [join $extra {, }] after\
+        $session sessions"
+    }
+    # a held net's pins are not checked against a routed wire either, so the next session routes
+    # the nets of this one again with those that the check found
+    set pending [concat $route_nets $extra]
+    foreach name $pending {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 950 "net $name of the router's check is not in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set route_nets {}
+    utl::info FLW 999 "session $session: [join $extra {, }] routed alone next, with the nets of this session"
   }
-  utl::info FLW 989 "the wiring of $::env(ROUTE_NETS) copied from the route"
 
   filler_placement $::env(FILL_CELLS)
   global_connect

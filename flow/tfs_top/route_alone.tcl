@@ -109,6 +109,110 @@ proc route_alone::route {net_names drc_report} {
   utl::info FLW 983 "held nets restored, their own wiring unchanged"
 }
 
+# The router holds a routed net to spacing against the held nets' special wires, but two fixed
+# shapes, a held wire and the pin of a cell that the round moved, are not checked against each
+# other: on route 14 the flip-flop moved two microns brought its scan enable pin's M2 bar within
+# 8 nm of a held neighbour's via, which broke M2's Lef58EolKeepOut and spacing in sign-off's
+# router check, while the route came back clean. The router's own check therefore runs on the
+# round's database, once the routed wiring is copied in, over each routed net's pins, two
+# microns around, in a session of its own. A marker between a routed net and another signal
+# net names that net, which is routed with the routed nets again in the next session, since a
+# held net's pins are fixed shapes too; a marker against a supply net, or among routed nets
+# alone, stops the round. Markers on one net alone, or away from the routed nets, are left to
+# sign-off. The route session's own DEF holds no wiring of the held nets, so the check cannot
+# run there.
+# The router's check over boxes of this database, in a session of its own
+# (route_check_session.tcl); the report of each box in order
+proc route_alone::drc {boxes stem} {
+  set db_file ${stem}.odb
+  write_db $db_file
+  set ::env(CHECK_DB) $db_file
+  set ::env(CHECK_BOXES) $boxes
+  set ::env(CHECK_STEM) $stem
+  exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] route_check_session.tcl] >& ${stem}.log
+  file delete -force $db_file
+  set reports {}
+  for {set index 0} {$index < [llength $boxes] / 4} {incr index} {
+    lappend reports ${stem}_$index.rpt
+  }
+  return $reports
+}
+
+# the nets of each marker in a report of the router's check that names two nets or more
+proc route_alone::marker_nets {report} {
+  set found {}
+  if {![file exists $report]} {
+    return $found
+  }
+  set in [open $report r]
+  set type ""
+  foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      set type [string trim [string range $line 15 end]]
+      continue
+    }
+    set nets [lsort -unique [lmap {match net} [regexp -all -inline {net:(\S+)} $line] {set net}]]
+    if {[llength $nets] >= 2} {
+      lappend found [list $type $nets]
+    }
+  }
+  close $in
+  return $found
+}
+
+proc route_alone::check {net_names report_stem} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 2.0]
+  set routed {}
+  set boxes {}
+  foreach name $net_names {
+    dict set routed $name 1
+    set box [[$block findNet $name] getTermBBox]
+    lappend boxes [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }
+  set extra {}
+  set stuck 0
+  foreach report [route_alone::drc $boxes $report_stem] {
+    foreach marker [route_alone::marker_nets $report] {
+      lassign $marker type nets
+      set ours 0
+      set others {}
+      set supply 0
+      foreach net $nets {
+        if {[dict exists $routed $net]} {
+          incr ours
+          continue
+        }
+        set found [$block findNet $net]
+        if {$found eq "NULL" || [$found isSpecial]} {
+          set supply 1
+        } else {
+          lappend others $net
+        }
+      }
+      if {$ours == 0} {
+        continue
+      }
+      if {$supply || [llength $others] == 0} {
+        utl::warn FLW 957 "$type between [join $nets { and }], which a new route of signal nets cannot mend"
+        incr stuck
+        continue
+      }
+      foreach net $others {
+        if {![dict exists $extra $net]} {
+          utl::info FLW 958 "$type between [join $nets { and }]: $net is routed again"
+        }
+        dict set extra $net 1
+      }
+    }
+  }
+  utl::info FLW 959 "checked around [llength $net_names] routed nets: [dict size $extra] more nets to route,\
+    $stuck markers that no route mends"
+  return [list $stuck [dict keys $extra]]
+}
+
 # The encoder's Tcl binding takes no extension at a point. A point with one ends a segment of
 # its path beside another point, and is moved back along the segment by the difference from
 # the default extension of half the layer's width, which draws the same metal.
