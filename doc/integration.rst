@@ -9,7 +9,7 @@ The ports and their behaviour are specified in the *Kaitaia-TFS interface*, and 
 budgets in the *Kaitaia-TFS design plan*.
 
 The pin, outline and grid figures in these notes were read from the databases of
-release 1.0, lane eco 6 and top eco 2 (``build/tfs_lane/eco/6_final.odb`` and
+release 1.1, lane eco 6 and top eco 4 (``build/tfs_lane/eco/6_final.odb`` and
 ``build/tfs_top/eco/6_final.odb``), by ``make docs``, which runs
 ``scripts/pin_table.tcl`` and ``scripts/grid_table.tcl`` in OpenROAD on one thread and
 writes its tables to ``build/docs`` (scripts of commit 8a7a3f3). Coordinates are in um
@@ -173,6 +173,12 @@ These equal the route 6 views' figures of tree run 12. The fakeram and fakeregfi
 macros have one timing view, which the kit gives at the typical corner only, so the
 lane's slow and fast arcs through a macro are estimates.
 
+On release 1.1's routed top, sign-off's timing places the mean arrival at the top's
+``clk`` registers 770.2 ps after the pin at SS, 572.9 ps at TT and 461.7 ps at FF, with
+the registers on ``clk``'s port paths within 16.6 ps of it at every corner (the top's
+release run). The table above was read by the flow on tree run 12 with placement
+parasitics, and is not comparable with these figures.
+
 The ``pclk`` and ``tck`` trees are built by the tree builder from their south pins. The
 record gives their mean arrival for tree run 7 and the first trunk run (183.5 and
 149.9 ps at SS, 103.1 and 85.6 ps at FF in the latter), and they have not been read on
@@ -296,10 +302,10 @@ drawn as 16 um pads over their M9 straps. The lanes are grey, the spine blue-gre
 the south strip green.
 
 The picture, the top's M9 straps and its V6 arrays at the lanes' pins below come from
-``make docs`` on the release build, the layouts that ``make signoff`` built from a clean
-checkout of commit 716253a, with the scripts of commit 8a7a3f3. They differ from the
-top eco 2 of the earlier whole sign-off runs, and every other figure that ``make docs``
-reads is the same on both builds.
+``make docs`` on release 1.1's build, with the scripts of commit 8a7a3f3, and release
+1.0's build (commit 716253a) gave the same. They differ from the top eco 2 of the earlier
+whole sign-off runs, and every other figure that ``make docs`` reads is the same on all
+three builds.
 
 Lane grid
 ~~~~~~~~~
@@ -400,19 +406,20 @@ without routing again. The drop they leave is given in the *Kaitaia-TFS design p
 section Power grid and IR.
 
 The M9 straps stand where the top's grid script places them, with their centre lines on
-the IR sources. The signed-off top eco 2 has them 0.8 um further west (centres 4.8 um
-west and 3.2 um east of the bumps, each source on a strap's east edge), because the
-script of that build subtracted half the strap's width from an offset that pdngen takes
-as the strap's centre. ``make grid-tables`` fails if a source falls off its own strap.
-On the release build it fails on a copy of the map with A1 moved 1 um east::
+the IR sources. The top eco 2 of the earlier whole sign-off runs had them 0.8 um further
+west (centres 4.8 um west and 3.2 um east of the bumps, each source on a strap's east
+edge), because the script of that build subtracted half the strap's width from an offset
+that pdngen takes as the strap's centre. ``make grid-tables`` fails if a source falls off
+its own strap. On release 1.0's build it failed on a copy of the map with A1 moved 1 um
+east::
 
     FAIL bump A1: IR source at x 22.0 um is off its M9 strap (20.2 to 21.8 um)
 
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from the signed-off layouts of
-lane eco 6 and top eco 2:
+``make views`` writes the hand-off views of both levels from the layouts of release 1.1,
+lane eco 6 and top eco 4:
 
 ================  ==============  ==============================================  ============================================
 view              make target     lane                                            top
@@ -451,7 +458,9 @@ hand-off files, one of which it did not catch.
 Status
 ------
 
-Release 1.0 is signed off. ``make signoff`` built both levels from a clean checkout, and
+Release 1.1 is signed off. ``make signoff`` built both levels from a clean checkout, and
 ``signoff run --release`` gave SIGNOFF PASS on the lane and on the top with its eight
-lanes (the record *Release build and whole runs with the outline*). The views above are
-those of that build.
+lanes (the record *Top-level repairs and release 1.1*). The views above are those of that
+build. Release 1.1 changes the top's own logic against release 1.0 (the TAP and the
+read-back registers, as the *Kaitaia-TFS interface* states them) and keeps its ports,
+outline, pins and grid.

@@ -182,6 +182,41 @@ on eco 2 gave 1.81% and 1.90% in its solver's log (commit 7135e93). The whole ru
 rebuilt lane eco 6 (commit 196f7e6) and top eco 2 (commit de0d060) read lane 0.265% and
 0.275% and top 1.8146% and 1.8996%.
 
+Release 1.0
+-----------
+
+Release 1.0 was the build of ``make signoff`` from a clean checkout, its last invocation at
+commit 54cdcd2 (the record *Release build and whole runs with the outline*), of the RTL of
+commit 4889e4c with the top's later repairs of its layout. Release 1.1 replaced it (the
+record *Top-level repairs and release 1.1*); the lane's layout is the same in both. The
+figures of release 1.0 that release 1.1 does not repeat:
+
+======================================  ============================================  ==================================
+figure                                  result                                        run
+======================================  ============================================  ==================================
+top routed, DRC                         0 violations, 586,036 um of wire; no judged   release top run
+                                        marker on 1,040 of 5,200 windows
+top timing at sign-off                  setup +14.9 ps at SS                          release top run
+                                        (``u_lane4/stk_tready``), hold +11.5 ps at
+                                        SS and +9.5 ps at FF
+top slew                                0.3159 ns at worst (``_20672_/A``, SS)        release top run
+SLVT share of cells                     lane 7.89%, top 8.60%, block 7.93% (42,353    ``make metrics`` in the release
+                                        of 534,009)
+static IR, top and lane summed          2.515% (VDD, ``u_lane0``) and 2.643% (VSS,    ``make ir`` in the release
+(estimate)                              ``u_lane7``); the top's share 2.192% and
+                                        2.320%
+static IR at sign-off (estimate)        top 1.7556% and 1.8471%                       release top run
+flat timing across the levels           setup +4.2 ps and hold +10.7 ps at SS, hold   ``make flat-timing`` in the
+                                        +1.4 ps at FF                                 release
+top cells at synthesis, own logic       21,010 in ``make top-synth`` (commit          CI
+                                        e5b0f89), 22,132 in sign-off's size check
+======================================  ============================================  ==================================
+
+Both levels' ``signoff run --release`` gave SIGNOFF PASS (lane 28 checks passed, top 29).
+Each of the project's own checks passed on that build: the drift loop at 16 cycles, scan
+shift through the top's 34 chains, BIST and the TAP on the netlists, and the hand-off
+views' comparison (123 passed).
+
 RTL freeze
 ----------
 

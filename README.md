@@ -10,78 +10,73 @@ planes. The block is eight copies of the hardened partition `tfs_lane` (ten
 holds the drift tracker, the APB registers and an IEEE 1149.1 TAP. The RTL is frozen at
 commit 4889e4c, and a later RTL change names its reason in its commit message.
 
-<img src="runs/tfs_top_route12_layout.png" width="650" alt="routed tfs_top with its eight lanes">
+<img src="runs/tfs_top_route14_layout.png" width="650" alt="routed tfs_top of release 1.1 with its eight lanes">
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` built it from a clean checkout, its last
-invocation at commit 54cdcd2, and both levels' `signoff run --release` gave SIGNOFF PASS
+Release 1.1 is signed off. `make signoff` built it from a clean checkout, its last
+invocation at commit afabffa, and both levels' `signoff run --release` gave SIGNOFF PASS
 (lane 28 checks passed, top 29, each with the specification's outline goals and the
 record check), followed by every one of the project's own checks.
 
-The current RTL is not signed off. Its top level carries four repairs that release 1.0
-lacks (commits c71117f and f12abb0, the record *Top-level repairs and release 1.1*):
-Test-Logic-Reset entered with TMS clears the MBIST control register, an MBIST_STAT capture
-never pairs done with the flags of another moment, the read-back registers fill again
-after `presetn`, and the TAP controller keeps its 4-bit code, so that Test-Logic-Reset
-is reached from every power-up value. Release 1.1, which holds them, is being built by
-`make signoff`'s stages: the lane (release 1.0's layout again) and its release run of
-sign-off (SIGNOFF PASS, 28 passed) are done, and the top has been placed, clocked and
-routed anew, and its repair round (top eco 3) has ended. The top's release run of
-sign-off, the hand-off views and the project's own checks have not run on it, so the
-table below is still release 1.0's.
+Release 1.1 holds four repairs of the top level's own logic that release 1.0 (commit
+54cdcd2) lacks (commits c71117f and f12abb0, the record *Top-level repairs and release
+1.1*): Test-Logic-Reset entered with TMS clears the MBIST control register, an MBIST_STAT
+capture never pairs done with the flags of another moment, the read-back registers fill
+again after `presetn`, and the TAP controller keeps its 4-bit code, so that
+Test-Logic-Reset is reached from every power-up value. The lane's layout is release 1.0's.
+The top was placed, clocked and routed anew, and its repair round (top eco 4) finds its
+cells and nets by query, clocks the two registers on the core clock's port paths nearer
+the mean arrival, and runs the router's check around every cell it moves and net it
+routes again. Release 1.0's figures are in the record *Build history*.
 Release 1.0's repair round of the top names cells and nets of that layout. It stays in
 the tree, outside the build and CI, as `flow/tfs_top/eco_route12.tcl`, and ran as
-`flow/tfs_top/eco.tcl` at commit 54cdcd2. The top's repair round now finds its cells and
-nets by query.
+`flow/tfs_top/eco.tcl` at commit 54cdcd2.
 
 ## Targets and measured results
 
-Release 1.0 is the build of `make signoff` from a clean checkout, its last invocation at
-commit 54cdcd2 (the record *Release build and whole runs with the outline*). "Release" in
-the table below names that build's `signoff run --release` of a level or the project's own
-checks in its last stage. Earlier runs of every target are in the record *Build history*.
+Release 1.1 is the build of `make signoff` from a clean checkout, its last invocation at
+commit afabffa (the record *Top-level repairs and release 1.1*). "Release" in the table
+below names that build's `signoff run --release` of a level or the project's own checks in
+its last stage. Release 1.0's figures and earlier runs of every target are in the record
+*Build history*.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| planes a lane accepts, sustained | one every 256 cycles (`plane_cycles_over_rate` at most 1) | 256.00 cycles a plane, 20 MACs | bench in the release's top run, 54cdcd2 |
-| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles on the RTL and the netlist | `make drift-loop` in the release, 54cdcd2 |
-| lane utilisation | 53% | 53.0% placed, 56.0% routed, in 147.96 x 294.84 um | lane route 6, repeated by the release's lane stage, 172794c |
+| planes a lane accepts, sustained | one every 256 cycles (`plane_cycles_over_rate` at most 1) | 256.00 cycles a plane, 20 MACs | bench in the release's top run, afabffa |
+| drift loop, report to parameters in all lanes | at most 32 cycles | 16 cycles on the RTL and the netlist | `make drift-loop` in the release, afabffa |
+| lane utilisation | 53% | 53.0% placed, 56.0% routed, in 147.96 x 294.84 um | lane route 6, repeated by both releases' lane stage, 172794c and afabffa |
 | lane setup after placement, SS, 5% OCV, 28 ps, ideal clocks | no worse than -47 ps | +11.12 ps | rebuilt lane placement, 196f7e6 |
-| lane routed, DRC | none | 0 violations, 354,258 um of wire; no judged marker of the kit's deck | release lane run, 54cdcd2 |
-| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.862 ps, hold +1.43 ps | release lane run, 54cdcd2 |
-| lane port registers' clock arrival | within 47 ps of their mean | within | release lane run, 54cdcd2 |
-| lane clock slew at SS | at most 0.32 ns | within, macro clock gates at ICGx2 | release lane run, 54cdcd2 |
+| lane routed, DRC | none | 0 violations, 354,258 um of wire; no judged marker of the kit's deck | release lane run, afabffa |
+| lane timing at sign-off | slack at least 0 in every mode and corner | setup +1.862 ps, hold +1.43 ps | release lane run, afabffa |
+| lane port registers' clock arrival | within 47 ps of their mean | within, 41.8 ps at worst | release lane run, afabffa |
+| lane clock slew at SS | at most 0.32 ns | within, macro clock gates at ICGx2 | release lane run, afabffa |
 | top's own logic, setup after placement, SS, ideal clocks | no worse than -47 ps | -41.5 ps (`clk` group) | top place 9, 13b2183 |
-| top after its clock tree | slack at least 0 | setup -73.3 ps, hold +9.0 ps after repair | rebuilt top cts 12, 196f7e6 |
-| top routed, DRC | none | 0 violations, 586,036 um of wire; no judged marker on 1,040 of 5,200 windows | release top run, 54cdcd2 |
-| top timing at sign-off | slack at least 0 in every mode and corner | setup +14.9 ps at SS (`u_lane4/stk_tready`), hold +11.5 ps at SS and +9.5 ps at FF | release top run, 54cdcd2 |
-| top slew | at most 0.32 ns | 0.3159 ns at worst (`_20672_/A`, SS) | release top run, 54cdcd2 |
-| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` in the release, 54cdcd2 |
-| SLVT share of cells | at most 28% | lane 7.89%, top 8.60%, block 7.93% (42,353 of 534,009) | `make metrics` in the release, 54cdcd2 |
-| lane cells at synthesis | at most 52,000 | 51,526 | release lane run, 54cdcd2 |
-| top cells at synthesis, own logic | planned 28,000 | 21,010 | `make top-synth` in CI, e5b0f89 |
-| bench on the RTL, both levels | every run passes | 10 of 10 runs pass at each level | release runs, 54cdcd2 |
-| coverage | 90% of lines and branches | top 99.79% and 97.48%, lane 99.69% and 99.46% | release runs, 54cdcd2 |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 16 of 20 (17 of 20 with the tap run of 411ec11) | release runs, 54cdcd2; the record *Surviving mutants of the lane* |
-| routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on 20,000 random cycles | release lane run, 54cdcd2 |
+| top after its clock tree | slack at least 0 | setup -77.9 ps, hold +10.3 ps after repair | top cts 14, f12abb0 |
+| top routed, DRC | none | 0 violations, 591,451 um of wire; no judged marker on 1,040 of 5,200 windows | release top run, afabffa |
+| top timing at sign-off | slack at least 0 in every mode and corner | setup +11.8 ps at SS (`u_lane4/stk_tready`), hold +4.9 ps at SS and +4.8 ps at FF | release top run, afabffa |
+| top port registers' clock arrival | within 47 ps of their mean | within, 16.6 ps at worst (SS, `u_spine.relay_cfg_min_score[12]`) | release top run, afabffa |
+| top slew | at most 0.32 ns | 0.292 ns at worst (`_25515_/A`, SS) | release top run, afabffa |
+| channels between partitions | at most 12 um | 9.72 to 10.15 um | `make metrics` in the release, afabffa |
+| SLVT share of cells | at most 28% | lane 7.89%, top 8.39%, block 7.92% (42,337 of 534,638) | `make metrics` in the release, afabffa |
+| lane cells at synthesis | at most 52,000 | 51,526 | release lane run, afabffa |
+| top cells at synthesis, own logic | planned 28,000 | 22,561 in `make top-synth`, 22,553 in sign-off's size check | CI and release top run, afabffa |
+| bench on the RTL, both levels | every run passes | 10 of 10 runs pass at each level | release runs, afabffa |
+| coverage | 90% of lines and branches | top 99.79% and 97.49%, lane 99.69% and 99.46% | release runs, afabffa |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 17 of 20 | release runs, afabffa; the record *Surviving mutants of the lane* |
+| routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on 64 random runs of 20,000 cycles | release lane run, afabffa |
 | control outputs after reset, four-state | none unknown | none unknown | `make xprop`, 4bffd8b |
-| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim` in the release, 54cdcd2 |
-| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a planted stuck bit sets only its macro's flag | `make bist-sim tap-sim` in the release, 54cdcd2 |
+| scan shift through every chain | every bit after the chain's length | lane 4 x 2,807, top 34 chains, 94,391 flip-flops | `make scan-sim` in the release, afabffa |
+| BIST and TAP on the netlists | March C- passes, a planted fault found in its macro alone | passes on the lane and through the TAP; a planted stuck bit sets only its macro's flag, and no MBIST_STAT capture across 14 core resets pairs done with other flags; TAP from random and all-ones power-up | `make bist-sim tap-sim bist-rtl` in the release, afabffa |
 | paths at the lane's macro pins (estimate) | slack at least 0 | +28.8 ps of setup at SS, +11.4 ps of hold at FF | `make macro-paths` on lane eco 6, bd15f3a |
-| outline | lane at most 43,700 um2, top at most 520,000 um2 | 43,624.5 and 520,000 um2 | release runs, 54cdcd2 |
-| static IR drop at 1.25 times peak power, top and lane summed (estimate) | at most 3% per rail, shared as 2.375% top and 0.625% lane | summed 2.515% (VDD, `u_lane0`) and 2.643% (VSS, `u_lane7`); the top's share 2.192% and 2.320% | `make ir` in the release, 54cdcd2 |
-| static IR at sign-off (estimate) | lane at most 0.5%, top at most 1.9% per rail | lane 0.265% and 0.275%, top 1.7556% and 1.8471% | release runs, 54cdcd2 |
-| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +10.7 ps at SS, hold +1.4 ps at FF | `make flat-timing` in the release, 54cdcd2 |
-| hand-off views and their constraints | stand-alone SDC that times as the project's constraints do | every endpoint and input port agrees at slow and fast, 123 passed | `make views` in the release, 54cdcd2; the record *Hand-off views* |
+| outline | lane at most 43,700 um2, top at most 520,000 um2 | 43,624.5 and 520,000 um2 | release runs, afabffa |
+| static IR drop at 1.25 times peak power, top and lane summed (estimate) | at most 3% per rail, shared as 2.375% top and 0.625% lane | summed 2.515% (VDD) and 2.644% (VSS); the top's share 2.196% and 2.321% | `make ir` in the release, afabffa |
+| static IR at sign-off (estimate) | lane at most 0.5%, top at most 1.9% per rail | lane 0.265% and 0.275%, top 1.7556% and 1.8473% | release runs, afabffa |
+| flat timing across the levels | slack at least 0 | setup +4.2 ps and hold +4.9 ps at SS, hold +1.4 ps at FF | `make flat-timing` in the release, afabffa |
+| hand-off views and their constraints | stand-alone SDC that times as the project's constraints do | every endpoint and input port agrees at slow and fast, 123 passed | `make views` in the release, afabffa; the record *Hand-off views* |
 
 ## Open items
 
-- Release 1.1 is not built to its end (see Status). On its routed top the repair round's
-  timing reads -7.1 ps of setup at SS at `u_lane4/stk_tready` and -5.8 ps at
-  `u_lane0/stk_tready`, and the finish report of top eco 3 +5.64 ps, where release 1.0
-  read +7.65 ps in that report and +14.859 ps at sign-off. Sign-off's figure is not
-  known yet.
 - The memory macros have typical views only. Their slack at the slow and fast corners and
   their power (38.18 of a lane's 58.48 mW) are estimates, and so are the IR figures that
   rest on that power.
@@ -89,6 +84,11 @@ checks in its last stage. Earlier runs of every target are in the record *Build 
   lane* argues, from measurements and not by proof, that none changes an output, and the
   tap run's stimulus that catches a fifth depends on the lane's latency.
 - Sign-off's DRC deck samples 1,040 of the top's 5,200 windows and 90 of the lane's 450.
+- The top's recorded figures in `runs/signoff.csv` come from top eco 3, release 1.1's
+  first repair round, with wire length, power and timed endpoints from release 1.0; top
+  eco 4 lies within the record check's 2% of each.
+- The lock check is not applicable in the clone where the release was built, outside the
+  project's folder; `signoff lock` in the project gave `LOCK PASS`.
 
 ## Use
 
