@@ -12,6 +12,7 @@ include views.mk
 include sizing.mk
 include docs.mk
 include estimates.mk
+include eco.mk
 
 .PHONY: check function mutants coverage xprop units signoff
 
@@ -31,8 +32,9 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-function:
+function: eco-rtl
 	signoff run signoff/tfs_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/top-function
+	signoff run signoff/tfs_top_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/top-eco-function
 	signoff run signoff/tfs_lane.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/lane-function
 
 mutants:
@@ -56,7 +58,9 @@ xprop:
 # - the top placed against the placed lane's views (build/toplane) on 6 threads, keyed on the
 #   lane's inputs rather than its whole stage, so that it may start once the lane is placed; its tree timed
 #   by the routed lane's views on 2 threads, global and detailed routing on 12, and the final
-#   stages and repair round with the repaired lane's views and layout.
+#   stages and repair round with the repaired lane's views and layout;
+# - the TAP's MBIST_STAT ECO on the repaired top on 8 threads (eco.mk), which the views, the top's
+#   sign-off (signoff/tfs_top_eco.toml) and the project's checks then judge.
 # Each stage is kept when the content of its inputs and the stamps of the stages before it are
 # those of its last successful run (scripts/stage.sh), so an interrupted run resumes where it
 # stopped, in a new checkout too.
@@ -77,10 +81,11 @@ TOP_INPUTS = -i rtl -i constraints/tfs_top_common.sdc -i constraints/tfs_top_flo
 	  report.tcl lane_views.tcl lane_views.sdc clock_wires.tcl clock.tcl)
 TOP_ECO_INPUTS = $(addprefix -i flow/tfs_top/,eco.tcl port_clocks.tcl route_alone.tcl route_alone_session.tcl \
 	route_check_session.tcl def_wiring.py)
+TOP_TAP_INPUTS = -i eco.mk -i eco -i flow/tfs_top/tap_eco.tcl
 RELEASE_JOBS ?= 12
 # the lane's run goes beside the top's routing on 8 threads
 LANE_RELEASE_JOBS ?= 6
-SIGNOFF_INPUTS = -i signoff -i rtl -i tb -i tests -i constraints -i model -i designs -i design.json
+SIGNOFF_INPUTS = -i signoff -i rtl -i eco -i tb -i tests -i constraints -i model -i designs -i design.json
 signoff:
 	$(STAGE) lane $(LANE_INPUTS) -c build/tfs_lane -- \
 	  $(MAKE) lane-place lane-cts lane-grt lane-route lane-final FLOW_THREADS=8
@@ -98,11 +103,14 @@ signoff:
 	  $(MAKE) top-grt top-route TOP_LANE_VIEWS=$(LANE_ROUTE_VIEWS) TOP_THREADS=12
 	$(STAGE) top-eco $(LANE_INPUTS) $(TOP_INPUTS) $(TOP_ECO_INPUTS) -u top-route -u lane-views -- \
 	  $(MAKE) top-final top-eco TOP_LANE_VIEWS=$(CURDIR)/build/tfs_lane/views TOP_THREADS=6
-	$(STAGE) views -i views.mk -i flow -i constraints -u lane-views -u top-eco -- \
+	$(STAGE) top-tap-eco $(LANE_INPUTS) $(TOP_INPUTS) $(TOP_ECO_INPUTS) $(TOP_TAP_INPUTS) -u top-eco -- \
+	  $(MAKE) top-tap-eco TOP_THREADS=8
+	$(STAGE) views -i views.mk -i flow -i constraints -u lane-views -u top-tap-eco -- \
 	  $(MAKE) views
+	$(MAKE) eco-rtl
 	$(STAGE) signoff-lane $(SIGNOFF_INPUTS) -u lane-views -- \
 	  signoff run signoff/tfs_lane.toml -j $(LANE_RELEASE_JOBS) --release --out build/signoff/tfs_lane
-	$(STAGE) signoff-top $(SIGNOFF_INPUTS) -u top-eco -u signoff-lane -- \
-	  signoff run signoff/tfs_top.toml -j $(RELEASE_JOBS) --release --out build/signoff/tfs_top
-	$(STAGE) checks -i checks.mk -i gate.mk -i scripts -i tests -i tb -i bumps -u signoff-top -- \
+	$(STAGE) signoff-top $(SIGNOFF_INPUTS) -u top-tap-eco -u signoff-lane -- \
+	  signoff run signoff/tfs_top_eco.toml -j $(RELEASE_JOBS) --release --out build/signoff/tfs_top_eco
+	$(STAGE) checks -i checks.mk -i gate.mk -i eco.mk -i eco -i scripts -i tests -i tb -i bumps -u signoff-top -- \
 	  $(MAKE) flat-timing ir-activity ir metrics scan-sim bist-sim tap-sim bist-rtl drift-loop

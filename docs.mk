@@ -1,6 +1,6 @@
 DOCS_DIR ?= $(CURDIR)/build/docs
 DOCS_LANE_DB ?= $(CURDIR)/build/tfs_lane/eco/6_final.odb
-DOCS_TOP_DB ?= $(CURDIR)/build/tfs_top/eco/6_final.odb
+DOCS_TOP_DB ?= $(CURDIR)/build/tfs_top/tap/6_final.odb
 DOCS_BUMPS ?= $(CURDIR)/bumps/tfs_top_bumps.csv
 BUMP_PICTURE ?= runs/tfs_top_bumps.png
 

@@ -2,9 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 GATE_THREADS ?= 4
 GATE_DIR ?= $(CURDIR)/build/gatesim
 GATE_TESTS = $(CURDIR)/tests/gate
-# the netlists after each level's repair round, which sign-off judges
+# the lane after its repair round and the top after its ECO, which sign-off judges
 GATE_LANE ?= $(CURDIR)/build/tfs_lane/eco/6_final.v
-GATE_TOP_FINAL ?= $(CURDIR)/build/tfs_top/eco/6_final.v
+GATE_TOP_FINAL ?= $(CURDIR)/build/tfs_top/tap/6_final.v
 GATE_TOP_DB ?= $(CURDIR)/build/tfs_top/3_place.odb
 
 # the top's final netlist once it exists, else one written from its placed database
@@ -24,9 +24,10 @@ GATE_VERILATOR = verilator --binary --timing -j $(GATE_THREADS) --x-assign uniqu
 GATE_RANDOM = +verilator+rand+reset+2
 GATE_RUN = $(GATE_TESTS)/run.sh
 
-GATE_TOP_RTL = $(addprefix $(CURDIR)/rtl/,tfs_top.sv tfs_spine.sv drift_tracker.sv apb_regs.sv jtag_tap.sv \
+# the RTL with the ECO patches, as eco-rtl writes it
+GATE_TOP_RTL = $(addprefix $(CURDIR)/build/eco/rtl/,tfs_top.sv tfs_spine.sv drift_tracker.sv apb_regs.sv jtag_tap.sv \
 	reset_ctrl.sv sync_2ff.sv sync_2ff_async_reset.sv clock_gate.sv carry_save_multiplier.sv)
-GATE_RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
+GATE_RTL ?= $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/build/eco/rtl/%,$(wildcard $(CURDIR)/rtl/*.sv))
 
 # the fault for the planted runs: lane 5, staging bank O (macro 9), one bit stuck at 1
 GATE_FAULT_LANE ?= 5
@@ -42,6 +43,7 @@ GATE_SWEEP_MACRO ?= 4
 GATE_SWEEP_BIT ?= 5
 GATE_SWEEP_ARGS = '+stuck_macro=u_lane$(GATE_SWEEP_LANE).$(GATE_SWEEP_UNIT)' +stuck_bit=$(GATE_SWEEP_BIT) +stuck_value=1 \
 	+expect_fail=$(shell echo $$(( 11 * $(GATE_SWEEP_LANE) + $(GATE_SWEEP_MACRO) ))) +reset_sweep
+GATE_DONE_SWEEP_ARGS = $(filter-out +reset_sweep,$(GATE_SWEEP_ARGS)) +done_sweep
 
 .PHONY: scan-sim bist-sim tap-sim bist-rtl drift-loop gate-netlist
 
@@ -104,6 +106,8 @@ bist-sim: $(GATE_DIR)/bist_lane/Vbist_tb $(GATE_DIR)/bist_lane_fault/Vbist_tb $(
 	  +expect_fail=$(shell echo $$(( 11 * $(GATE_FAULT_LANE) + $(GATE_FAULT_MACRO) )))
 	$(GATE_RUN) bist_top_sweep $(GATE_DIR)/bist_top_sweep.log $(GATE_DIR)/bist_top_fault/Vbist_tb \
 	  $(GATE_RANDOM) $(GATE_SWEEP_ARGS)
+	$(GATE_RUN) bist_top_done_sweep $(GATE_DIR)/bist_top_done_sweep.log $(GATE_DIR)/bist_top_fault/Vbist_tb \
+	  $(GATE_RANDOM) $(GATE_DONE_SWEEP_ARGS)
 
 # the tap alone, on the clean top, from random flip-flops and from all ones, where the TAP's
 # flip-flops start with Q low
@@ -111,18 +115,26 @@ tap-sim: $(GATE_DIR)/bist_top/Vbist_tb
 	$(GATE_RUN) tap $(GATE_DIR)/tap.log $(GATE_DIR)/bist_top/Vbist_tb $(GATE_RANDOM) +tap_only
 	$(GATE_RUN) tap_ones $(GATE_DIR)/tap_ones.log $(GATE_DIR)/bist_top/Vbist_tb +verilator+rand+reset+1 +tap_only
 
-# the reset sweep and the tap alone on the RTL top, with the same fault models and bench
+# The patched copies come from eco-rtl, which rewrites a copy only when its content changes. The
+# empty recipe makes make read a copy's date again after eco-rtl, so that a model is rebuilt only
+# for a changed copy.
+$(CURDIR)/build/eco/rtl/%.sv: $(CURDIR)/rtl/%.sv $(wildcard $(CURDIR)/eco/*.patch) | eco-rtl ;
+
+# the reset sweeps and the tap alone on the RTL top, with the same fault models and bench
 $(GATE_DIR)/bist_rtl/Vbist_tb: $(GATE_TESTS)/bist_tb.sv $(CURDIR)/tb/tfs_tb_tap.sv $(GATE_RTL) $(GATE_CELLS) \
-	  $(GATE_FAULT_MODELS)
+	  $(GATE_FAULT_MODELS) | eco-rtl
 	$(GATE_VERILATOR) -DTOP --top-module bist_tb -Mdir $(@D) $(filter-out %.vh,$^) > $(GATE_DIR)/bist_rtl.build.log
 
 bist-rtl: $(GATE_DIR)/bist_rtl/Vbist_tb
 	$(GATE_RUN) bist_rtl_sweep $(GATE_DIR)/bist_rtl_sweep.log $(GATE_DIR)/bist_rtl/Vbist_tb $(GATE_RANDOM) \
 	  $(GATE_SWEEP_ARGS)
+	$(GATE_RUN) bist_rtl_done_sweep $(GATE_DIR)/bist_rtl_done_sweep.log $(GATE_DIR)/bist_rtl/Vbist_tb $(GATE_RANDOM) \
+	  $(GATE_DONE_SWEEP_ARGS)
 	$(GATE_RUN) tap_rtl $(GATE_DIR)/tap_rtl.log $(GATE_DIR)/bist_rtl/Vbist_tb $(GATE_RANDOM) +tap_only
 
 # drift loop on the RTL top and on the top netlist, each with stand-ins for the lanes
-$(GATE_DIR)/drift_rtl/Vdrift_tb: $(GATE_TESTS)/drift_tb.sv $(GATE_TESTS)/lane_standin.sv $(GATE_TOP_RTL) $(GATE_CELLS)
+$(GATE_DIR)/drift_rtl/Vdrift_tb: $(GATE_TESTS)/drift_tb.sv $(GATE_TESTS)/lane_standin.sv $(GATE_TOP_RTL) $(GATE_CELLS) \
+	  | eco-rtl
 	$(GATE_VERILATOR) --top-module drift_tb -Mdir $(@D) $^ > $(GATE_DIR)/drift_rtl.build.log
 
 $(GATE_DIR)/drift_gate/Vdrift_tb: $(GATE_TESTS)/drift_tb.sv $(GATE_TESTS)/lane_standin.sv $(GATE_TOP) $(GATE_CELLS)

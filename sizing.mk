@@ -49,7 +49,7 @@ $(SIZING_DIR)/bench.txt: $(SIZING_NETLISTS)
 
 # cells as placed on the signed-off databases of both levels
 SIZING_LANE_DB ?= $(CURDIR)/build/tfs_lane/eco/6_final.odb
-SIZING_TOP_DB ?= $(CURDIR)/build/tfs_top/eco/6_final.odb
+SIZING_TOP_DB ?= $(CURDIR)/build/tfs_top/tap/6_final.odb
 
 $(SIZING_DIR)/placed.txt: $(SIZING_LANE_DB) $(SIZING_TOP_DB) scripts/placed_cells.tcl scripts/placed_summary.py
 	mkdir -p $(SIZING_DIR)/placed

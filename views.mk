@@ -8,8 +8,8 @@ VIEWS_CORNERS = slow fast typical
 VIEWS_LANE_DB ?= $(CURDIR)/build/tfs_lane/eco/6_final.odb
 VIEWS_LANE_GDS ?= $(CURDIR)/build/tfs_lane/eco/6_final.gds
 VIEWS_LANE_FROM ?= $(CURDIR)/build/tfs_lane/views
-VIEWS_TOP_DB ?= $(CURDIR)/build/tfs_top/eco/6_final.odb
-VIEWS_TOP_GDS ?= $(CURDIR)/build/tfs_top/eco/6_final.gds
+VIEWS_TOP_DB ?= $(CURDIR)/build/tfs_top/tap/6_final.odb
+VIEWS_TOP_GDS ?= $(CURDIR)/build/tfs_top/tap/6_final.gds
 
 VIEWS_LANE = $(VIEWS_DIR)/tfs_lane
 VIEWS_TOP = $(VIEWS_DIR)/tfs_top
@@ -114,7 +114,7 @@ VIEWS_CHECK_LEVELS ?= $(VIEWS_LEVELS)
 VIEWS_CHECK_MODES ?= $(SIGNOFF_MODES)
 VIEWS_TOLERANCE_PS ?= 0.01
 VIEWS_SIGNOFF_REPORTS ?= tfs_lane=$(CURDIR)/build/signoff/tfs_lane/report.json \
-  tfs_top=$(CURDIR)/build/signoff/tfs_top/report.json
+  tfs_top=$(CURDIR)/build/signoff/tfs_top_eco/report.json
 
 views-check: $(VIEWS_SEQUENTIAL)
 	rm -rf $(VIEWS_CHECK_DIR)

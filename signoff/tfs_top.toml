@@ -93,7 +93,7 @@ reason = "memory test done from the core into the TAP"
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.bist_fail*"]
-reason = "fail flags taken into the TAP only while its done synchroniser reads 0, and held while it reads 1; they are final before done rises, so the held copy is that run's even when a core reset or a new run clears them"
+reason = "fail flags taken into the TAP only while its done synchroniser reads 0, and held while it reads 1; a core reset between the synchroniser's two stages clears them before the edge that holds them, so one capture can read done with the cleared flags, which the ECO of signoff/tfs_top_eco.toml closes"
 
 # the memories lie inside the lanes, whose power is their own sign-off run's, taken for each
 # copy; they are no macros of the top's layout

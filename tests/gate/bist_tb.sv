@@ -16,6 +16,7 @@ module bist_tb;
   localparam realtime TCK_PERIOD = 20.0;
   localparam realtime HALF_CLK = 0.4715;
   localparam realtime HALF_PCLK = 5.0;
+  localparam realtime RESET_LOW = 200.0;
 
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
@@ -296,6 +297,112 @@ module bist_tb;
     end
   endtask
 
+`ifdef TOP
+  // rising tck edges and the core's done, for the phase of one against the other
+  realtime tck_rose = 0.0;
+  realtime core_done_rose = 0.0;
+
+  always @(posedge tck)
+    tck_rose = $realtime;
+
+  // the core's done rising, or a negative time once twice the run's limit has passed
+  task automatic wait_core_done(output realtime done_at);
+    core_done_rose = -1.0;
+    fork
+      begin
+        @(posedge dut.bist_done_all);
+        core_done_rose = $realtime;
+      end
+      #(2.0 * BIST_LIMIT * 2.0 * HALF_CLK + 1000.0);
+    join_any
+    disable fork;
+    done_at = core_done_rose;
+    if (done_at < 0.0)
+      fail("the memory BIST did not end after the release of rst_n");
+  endtask
+
+  // The core's done rises a few ns after a rising tck edge, and rst_n falls 0 to 39 ns after it, so
+  // that the core clears done and the flags while done crosses the TAP's synchroniser. The DR scan
+  // starts at the falling tck edge after done, or at done itself while tck is low, so that
+  // Select-DR-Scan is the first rising edge after done and the capture the third.
+  task automatic done_sweep(input logic [FLAGS-1:0] wanted, output int polls);
+    int               phases [4] = '{3, 7, 13, 17};
+    logic [127:0]     shifted;
+    logic             done;
+    logic [FLAGS-1:0] failing;
+    realtime          released;
+    realtime          done_at;
+    realtime          release_to_done;
+    realtime          aimed;
+    realtime          last_edge;
+    realtime          reached;
+
+    polls = 0;
+
+    // The release time to done is measured once from a release on a falling clk edge. Done then
+    // lands within half a core period of the time aimed at, wherever a release falls against clk.
+    rst_n = 1'b0;
+    #(RESET_LOW);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = $realtime;
+    wait_core_done(done_at);
+    if (done_at < 0.0)
+      return;
+    release_to_done = done_at - released;
+    $display("bist: the core's done rises %0.3f ns after the release of rst_n", release_to_done);
+    $display("FIGURE bist_release_to_done_ns %0.3f", release_to_done);
+
+    foreach (phases[p]) begin
+      for (int delta = 0; delta < 40; delta += 3) begin
+        // a restart with bist_mode and bist_start held, timed against a tck edge well past the fall
+        rst_n = 1'b0;
+        @(posedge tck);
+        aimed = $realtime + TCK_PERIOD * $ceil((RESET_LOW + release_to_done - phases[p]) / TCK_PERIOD);
+        #(aimed + phases[p] - release_to_done - $realtime);
+        rst_n = 1'b1;
+        wait_core_done(done_at);
+        if (done_at < 0.0)
+          return;
+        last_edge = tck_rose;
+        reached = done_at - last_edge;
+        if (last_edge > aimed + 0.01 || last_edge < aimed - 0.01)
+          fail($sformatf("the core's done rose %0.3f ns after a rising TCK edge %0.1f ns from the one aimed at",
+                         reached, last_edge - aimed));
+
+        fork
+          u_tap.shift(1'b0, MBIST_LENGTH, '0, shifted);
+          begin
+            #(1.0 * delta);
+            rst_n = 1'b0;
+          end
+        join
+        if (u_tap.captured_at > last_edge + 3.0 * TCK_PERIOD + 0.01 || u_tap.captured_at < last_edge + 3.0 * TCK_PERIOD - 0.01)
+          fail($sformatf("MBIST_STAT captured %0.1f ns after the last rising TCK edge before done",
+                         u_tap.captured_at - last_edge));
+        done = shifted[0];
+        failing = shifted[MBIST_LENGTH - 1:1];
+        if ($isunknown(shifted[MBIST_LENGTH - 1:0]))
+          fail($sformatf("MBIST_STAT reads done %b with fail flags %h, done %0.2f ns after a rising TCK edge, rst_n falling %0d ns after done",
+                         done, failing, reached, delta));
+        else if (done === 1'b1 && failing !== wanted)
+          fail($sformatf("MBIST_STAT reads done 1 with fail flags %h, that run's are %h, done %0.2f ns after a rising TCK edge, rst_n falling %0d ns after done",
+                         failing, wanted, reached, delta));
+        else
+          $display("bist: done %5.2f ns after a rising TCK edge, rst_n %2d ns after done, MBIST_STAT done %b fail flags %h",
+                   reached, delta, done, failing);
+        polls++;
+
+        // the run ends again before the next poll
+        rst_n = 1'b1;
+        wait_core_done(done_at);
+        if (done_at < 0.0)
+          return;
+      end
+    end
+  endtask
+`endif
+
   task automatic run_bist_ports(output logic done, output logic [FLAGS-1:0] failing);
     repeat (8) @(negedge clk);
     bist_mode = 1'b1;
@@ -314,8 +421,10 @@ module bist_tb;
     logic [FLAGS-1:0] failing;
     logic [FLAGS-1:0] wanted;
     int offsets;
+    int polls;
 
     offsets = 0;
+    polls = 0;
     if (!$value$plusargs("expect_fail=%d", expected))
       expected = -1;
     wanted = '0;
@@ -370,13 +479,18 @@ module bist_tb;
 `ifdef TOP
     if ($test$plusargs("reset_sweep"))
       reset_sweep(wanted, offsets);
+    if ($test$plusargs("done_sweep"))
+      done_sweep(wanted, polls);
 `endif
     if (tap_errors != 0)
       fail($sformatf("%0d tap protocol errors", tap_errors));
 
     $display("FIGURE bist_%s_core_cycles %0d", LEVEL, finished - started);
     $display("FIGURE bist_%s_fail_flags %0d", LEVEL, $countones(failing));
-    if (errors == 0 && offsets > 0)
+    if (errors == 0 && polls > 0)
+      $display("PASS bist-sim %s: done in %0d core cycles, fail flags %h as planted, and never done with others in %0d polls with rst_n falling 0 to 39 ns after done",
+               LEVEL, finished - started, failing, polls);
+    else if (errors == 0 && offsets > 0)
       $display("PASS bist-sim %s: done in %0d core cycles, fail flags %h as planted, and never done with others in %0d core resets before a capture",
                LEVEL, finished - started, failing, offsets);
     else if (errors == 0 && expected >= 0)
@@ -384,6 +498,8 @@ module bist_tb;
                failing);
     else if (errors == 0)
       $display("PASS bist-sim %s: done in %0d core cycles, no fail flag", LEVEL, finished - started);
+    else if (polls > 0)
+      $display("FAIL bist-sim %s: %0d errors in %0d polls with rst_n falling 0 to 39 ns after done", LEVEL, errors, polls);
     else
       $display("FAIL bist-sim %s: %0d errors", LEVEL, errors);
     $finish;
