@@ -594,6 +594,12 @@ placement order: four chains a lane (``scan_in[4i+3:4i]``) and two at the top
 (``scan_in[32]`` on ``clk`` and ``scan_in[33]`` on ``pclk``). No chain mixes clocks
 or ends on the first stage of a synchroniser. The memory BIST runs March C- on
 every macro of every lane at the core clock. The TAP starts it and reads the done
-flag and the 88 fail flags. The TAP takes the flags into its own register until its
-done synchroniser shows done and then holds them, because a core reset or a new run
-clears the flags while that synchroniser still shows the old done.
+flag and the 88 fail flags. The TAP takes a copy of the core's done at every TCK edge
+until its done synchroniser reads 1, and shows done in MBIST_STAT only while both the
+synchroniser and that copy are set. It takes the flags at every edge until it shows done,
+and holds them while it does. The copy is needed because a core reset that falls while done crosses the synchroniser clears the flags
+before the last edge that takes them. The core clears done one core cycle before the
+flags on a core reset. A new run or the end of bist mode clears the flags one core cycle
+ahead of done, but eleven core cycles after the TCK edge or the fall of ``trst_n`` that
+caused it, so never at an edge that takes both. The copy of done is an ECO on the frozen
+RTL (``eco/``), which release 1.2 holds.

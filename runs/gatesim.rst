@@ -175,6 +175,24 @@ and so does the bench's TAP run on the synthesised top in sign-off's gate-level 
 whose models keep Q and so start every state bit at 1. A TAP that powers up with every
 state flip-flop low would likewise wait for ``trst_n``.
 
+TAP ECO
+-------
+
+The checks now read the top's netlist after the TAP's ECO (``build/tfs_top/tap``) and the
+RTL with the patches of ``eco/`` (the record *TAP MBIST_STAT ECO and release 1.2*). A
+fourth planted run (``+done_sweep``, same stuck bit as the reset sweep) times the release
+of ``rst_n`` so that the core's done rises 3, 7, 13 or 17 ns after a rising TCK edge,
+drops ``rst_n`` 0 to 39 ns after done in steps of 3 ns, and captures at the third TCK
+edge after done. On the ECO's netlist and the patched RTL every one of the 56 polls read
+done 1 with flag 81 (17) or done 0 (39). On top eco 4 of release 1.1 and on the frozen
+RTL, 26 read done 1 with no flag, the same polls on both::
+
+    FAIL bist-sim top: 26 errors in 56 polls with rst_n falling 0 to 39 ns after done
+    PASS bist-sim top: done in 2565 core cycles, fail flags 0200000000000000000000 as planted, and never done with others in 56 polls with rst_n falling 0 to 39 ns after done
+
+The sweep takes about 20 s on the RTL. On the netlist it ran beside sign-off, and the
+whole of ``make bist-sim tap-sim bist-rtl`` on four threads took about 25 minutes.
+
 Limits
 ------
 

@@ -95,15 +95,16 @@ its last stage. Release 1.0's figures and earlier runs of every target are in th
 | command | what it does |
 |---|---|
 | `make check` | the CI set: model checks, bench on both levels, four-state simulation, the lane through placement, the floorplan check, the top's synthesis and `signoff run --early` on both levels |
-| `make function` | `signoff run --only lock,design,bench` on both levels |
+| `make function` | `signoff run --only lock,design,bench` on both levels, the top's ECO configuration too |
 | `make model-check`, `make cases` | the reference model's accuracy checks, and regeneration of the bench's cases |
 | `make lane-place`, `make top-synth` | the lane through placement, and the top's synthesis |
 | `make xprop` | four-state simulation of the control outputs after reset |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` on both levels |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages after placement, each from the stage before |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top's stages, with the lane's views in `TOP_LANE_VIEWS` and its layout in `TOP_LANE_GDS` |
+| `make eco-rtl`, `eco-synth`, `top-tap-eco` | the RTL with the patches of `eco/` in `build/eco/rtl`, its synthesis, and the TAP's ECO on the repaired top into `build/tfs_top/tap` |
 | `make lane-move-probe` | the probe of the lane's first repair round (about 20 minutes and 26 GB on 8 threads) |
-| `make scan-sim`, `bist-sim`, `tap-sim`, `bist-rtl`, `drift-loop` | gate-level simulations, the BIST reset sweep and TAP run on the RTL top, and the drift loop count |
+| `make scan-sim`, `bist-sim`, `tap-sim`, `bist-rtl`, `drift-loop` | gate-level simulations, the BIST reset sweeps and TAP run on the patched RTL top, and the drift loop count |
 | `make flat-timing`, `make ir`, `make metrics` | both levels timed together, static IR summed across the levels, SLVT share, utilisation and channels |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make lane-sizing`, `make macro-paths`, `make docs` | the lane synthesised at 12, 16 and 20 MACs, the worst paths at the lane's macros (estimates), and the tables and pictures of the integration notes |
