@@ -29,3 +29,19 @@ tfs_top,setup_slack_ns,0.009122
 tfs_top,synth_cells,22553
 tfs_top,timed_endpoints,34459
 tfs_top,wire_length_um,586036
+tfs_top_eco,bench_cycles_per_plane,256
+tfs_top_eco,bench_macs,20
+tfs_top_eco,cell_area_um2,5029.63
+tfs_top_eco,core_area_um2,516162
+tfs_top_eco,die_area_um2,520000
+tfs_top_eco,excepted_endpoints,3700
+tfs_top_eco,exceptions,22
+tfs_top_eco,hold_slack_ns,0.004848
+tfs_top_eco,max_delays_ns,33.943
+tfs_top_eco,period_ns,0.943
+tfs_top_eco,plane_cycles_over_rate,0
+tfs_top_eco,power_mw,477.696
+tfs_top_eco,setup_slack_ns,0.011767
+tfs_top_eco,synth_cells,22491
+tfs_top_eco,timed_endpoints,34921
+tfs_top_eco,wire_length_um,591462
