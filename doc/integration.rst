@@ -10,7 +10,9 @@ budgets in the *Kaitaia-TFS design plan*.
 
 The pin, outline and grid figures in these notes were read from the databases of
 release 1.1, lane eco 6 and top eco 4 (``build/tfs_lane/eco/6_final.odb`` and
-``build/tfs_top/eco/6_final.odb``), by ``make docs``, which runs
+``build/tfs_top/eco/6_final.odb``). Release 1.2's ECO of the top keeps its ports, pins,
+outline and placement and the shapes on M8 and M9 (the frozen check of its sign-off
+run), so they are release 1.2's too. ``make docs`` reads them, and runs
 ``scripts/pin_table.tcl`` and ``scripts/grid_table.tcl`` in OpenROAD on one thread and
 writes its tables to ``build/docs`` (scripts of commit 8a7a3f3). Coordinates are in um
 from the lower left corner of the level's outline.
@@ -173,7 +175,7 @@ These equal the route 6 views' figures of tree run 12. The fakeram and fakeregfi
 macros have one timing view, which the kit gives at the typical corner only, so the
 lane's slow and fast arcs through a macro are estimates.
 
-On release 1.1's routed top, sign-off's timing places the mean arrival at the top's
+On release 1.2's routed top, sign-off's timing places the mean arrival at the top's
 ``clk`` registers 770.2 ps after the pin at SS, 572.9 ps at TT and 461.7 ps at FF, with
 the registers on ``clk``'s port paths within 16.6 ps of it at every corner (the top's
 release run). The table above was read by the flow on tree run 12 with placement
@@ -418,8 +420,8 @@ east::
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from the layouts of release 1.1,
-lane eco 6 and top eco 4:
+``make views`` writes the hand-off views of both levels from the layouts of release 1.2,
+lane eco 6 and the top after its TAP ECO (``build/tfs_top/tap``):
 
 ================  ==============  ==============================================  ============================================
 view              make target     lane                                            top
@@ -458,9 +460,9 @@ hand-off files, one of which it did not catch.
 Status
 ------
 
-Release 1.1 is signed off. ``make signoff`` built both levels from a clean checkout, and
-``signoff run --release`` gave SIGNOFF PASS on the lane and on the top with its eight
-lanes (the record *Top-level repairs and release 1.1*). The views above are those of that
-build. Release 1.1 changes the top's own logic against release 1.0 (the TAP and the
-read-back registers, as the *Kaitaia-TFS interface* states them) and keeps its ports,
-outline, pins and grid.
+Release 1.2 is signed off. ``make signoff`` built both levels from a clean checkout, and
+``signoff run --release`` gave SIGNOFF PASS on the lane and on the top after its ECO,
+with its eight lanes (the record *TAP MBIST_STAT ECO and release 1.2*). The views above
+are those of that build. Release 1.2 changes only the TAP's MBIST_STAT capture against
+release 1.1, and release 1.1 the TAP and the read-back registers against release 1.0, as
+the *Kaitaia-TFS interface* states them. Both keep the ports, outline, pins and grid.

@@ -75,4 +75,5 @@ cts 14    tree (trunk)      -77.9     -2,099      +10.3      --        --     n/
 route 14  GDS               -7.1      -12.9       +4.8       0         1      n/a          Top-level repairs and release 1.1
 eco 3     GDS (5 nets)      +5.6      0           n/a        --        --     n/a          Top-level repairs and release 1.1
 eco 4     GDS (10 nets)     +5.6      0           n/a        --        0      n/a          Top-level repairs and release 1.1
+tap eco   GDS (9 nets)      +5.6      0           n/a        --        0      n/a          TAP MBIST_STAT ECO and release 1.2
 ========  ================  ========  ==========  =========  ========  =====  ===========  ===========================
