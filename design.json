@@ -18,7 +18,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=drift", "+test=sweep", "+test=late", "+test=errors",
-                 "+test=stall", "+test=resets", "+test=apb", "+test=tap", "+test=realign"]
+                 "+test=stall", "+test=resets", "+test=apb", "+test=tap", "+test=realign",
+                 "+test=ties"]
   },
   "spec": "doc/interface.rst",
   "model": "model/block.py",

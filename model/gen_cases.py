@@ -5,7 +5,7 @@ from pathlib import Path
 
 import numpy as np
 
-from .arith import COARSE_RANGE, COARSE_WINDOW, LANES, SIZE
+from .arith import COARSE_RANGE, COARSE_WINDOW, LANE_CENTRES, LANES, SIZE
 from .block import BEATS_PER_LINE, BEATS_PER_PLANE, PLANES, Block, Config, plane_beats
 from .scene import Scene, Texture
 
@@ -373,6 +373,32 @@ class RealignCase(Case):
         return planes
 
 
+class TieCase(Case):
+    """every lane sees lane 0's tile, so that the eight reports of a plane are equal and the
+    magnification stays exactly 0, and the gain makes the displacements land on the rounding
+    ties of the lane parameters, floor((Dx + M * X_i / 4096 + 32) / 64) and floor((Dy + 32) / 64),
+    where a sum exactly on a multiple of 64 takes the larger value"""
+
+    LEAST_TIES = 2
+
+    def tiles(self, scene, stack, number):
+        return [scene.planes(PLANES * stack + number)[0]] * LANES
+
+    def check(self, block):
+        problems = []
+        fits = [state for seq, state in block.epochs[-1].fit_log if seq % PLANES != 0]
+        for lane in range(LANES):
+            # 4096 * Dx + M * X_i + 131072 on a multiple of 2^18 is a tie of dx
+            ties = sum(1 for state in fits
+                       if (4096 * state["Dx"] + state["M"] * LANE_CENTRES[lane] + (1 << 17)) % (1 << 18) == 0)
+            if ties < self.LEAST_TIES:
+                problems.append(f"lane {lane} dx on a rounding tie in {ties} fits, fewer than {self.LEAST_TIES}")
+        ties = sum(1 for state in fits if (state["Dy"] + 32) % 64 == 0)
+        if ties < self.LEAST_TIES:
+            problems.append(f"dy on a rounding tie in {ties} fits, fewer than {self.LEAST_TIES}")
+        return problems
+
+
 def cases():
     standard = [config()] * 5
     workload_steps = constant_steps(0.35, -0.20, 2e-4)
@@ -397,6 +423,7 @@ def cases():
         RealignCase("realign", 3, 10, workload_steps, [config()] * 3, first_tag=14,
                     resets=[[STACK_BEATS] * (LANES - 1) + [STACK_BEATS + 1]],
                     expected_stacks=[2] * (LANES - 1) + [1], expected_status=0x7F00),
+        TieCase("ties", 3, 13, constant_steps(0.35, -0.20, 0.0), [config(gain=128)] * 3),
     ]
 
 

@@ -1378,7 +1378,7 @@ module tfs_tb;
     join_none
 
     case (run)
-      "workload", "drift", "sweep", "late", "errors", "stall", "resets", "apb", "realign":
+      "workload", "drift", "sweep", "late", "errors", "stall", "resets", "apb", "realign", "ties":
         traffic_run();
       "tap":
         tap_run();
