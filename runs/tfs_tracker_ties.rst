@@ -92,6 +92,12 @@ The model, with lane 2's constant changed in the same way, gives 2,936 of lane 2
 egress beats different and no beat of another lane, as the bench found. The first wrong
 beat is in plane 1 of stack 0, the first fit on a tie.
 
+``make check`` in a clean clone of commit 678741e with an empty HOME (``.ci/run``) passed
+its three groups in 33 minutes. In it the top's mutant check caught 30 of 30 and 20 of
+20 (one more mutant proved equivalent and one set aside, both replaced), with the ties
+run among the eleven. Coverage, the model's checks, four-state simulation and the flow
+group passed as before.
+
 Not run, and open
 -----------------
 
