@@ -28,7 +28,7 @@
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=drift", "+test=sweep", "+test=late", "+test=errors",
                  "+test=stall", "+test=resets", "+test=apb", "+test=tap", "+test=realign",
-                 "+test=ties"]
+                 "+test=ties", "+test=rounding"]
   },
   "spec": "doc/interface.rst",
   "model": "model/block.py",

@@ -192,8 +192,8 @@ def relative_seq(seq, reference):
 class TrackerEntries:
     """report entries of every lane and the seq agreement rule in front of the fit"""
 
-    def __init__(self):
-        self.tracker = Tracker()
+    def __init__(self, tracker=Tracker):
+        self.tracker = tracker()
         self.queues = [deque() for _ in range(LANES)]
         self.misaligned = [False] * LANES
         self.readback = self.tracker.readback()
@@ -236,10 +236,12 @@ class TrackerEntries:
 class Block:
     """transaction-level model of tfs_top with its lanes, drift tracker and stack buffers"""
 
-    def __init__(self, streams, configs, resets=()):
+    def __init__(self, streams, configs, resets=(), tracker=Tracker):
         """streams holds eight lists of Beat, and resets holds, for each core reset, the index
-        of the first beat that each lane sees after it"""
+        of the first beat that each lane sees after it. tracker is the class of the fit, which
+        the case generator replaces to change a rounding constant"""
         self.streams = streams
+        self.tracker = tracker
         self.configs = list(configs)
         self.resets = [list(points) for points in resets]
         self.lanes = [Lane(i, self.configs) for i in range(LANES)]
@@ -260,7 +262,7 @@ class Block:
 
         # tracker, in the order the last beats were accepted
         for epoch in range(len(self.resets) + 1):
-            entries = TrackerEntries()
+            entries = TrackerEntries(self.tracker)
             reports = []
             for lane in self.lanes:
                 latest = -1

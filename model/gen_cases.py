@@ -7,6 +7,7 @@ import numpy as np
 
 from .arith import COARSE_RANGE, COARSE_WINDOW, LANE_CENTRES, LANES, SIZE
 from .block import BEATS_PER_LINE, BEATS_PER_PLANE, PLANES, Block, Config, plane_beats
+from .rounding import Change, differing_beats, draw_tiles
 from .scene import Scene, Texture
 
 STACK_BEATS = PLANES * BEATS_PER_PLANE
@@ -15,6 +16,16 @@ GAP_LIMIT = (1 << 12) - 1
 PIXEL_MAX = (1 << 12) - 1
 HALF = SIZE // 2
 SWEEP_STACKS = 6
+
+# the changes of one in the tracker's rounding constants that each rounding run must show in
+# its egress: ties those that show on a tie of dx or dy, which it reaches with M = 0, and
+# rounding those that show one below a step, with the ties of the magnification and of the
+# predictions for invalid peaks
+TIE_CHANGES = [Change("dx", -1, lane) for lane in range(LANES)] + [Change("dy", -1)]
+ROUNDING_CHANGES = ([Change("dx", +1, lane) for lane in range(LANES)]
+                    + [Change("mag", -1), Change("mag", +1), Change("dy", +1),
+                       Change("predict_x", -1), Change("predict_x", +1),
+                       Change("predict_y", -1), Change("predict_y", +1)])
 
 
 class Case:
@@ -373,6 +384,19 @@ class RealignCase(Case):
         return planes
 
 
+def unshown(block, changes):
+    """the changes of one in a rounding constant that leave every egress beat as it is"""
+    problems = []
+    for change in changes:
+        counts, planes = differing_beats(block, change)
+        where = ", ".join(f"{stack}.{plane}" for stack, plane in planes[:6]) + (" ..." if len(planes) > 6 else "")
+        print(f"    {change}: {sum(counts)} egress beats differ, lanes {counts}; parameters differ in"
+              f" stack.plane {where or 'none'}")
+        if sum(counts) == 0:
+            problems.append(f"{change} changes no egress beat")
+    return problems
+
+
 class TieCase(Case):
     """every lane sees lane 0's tile, so that the eight reports of a plane are equal and the
     magnification stays exactly 0, and the gain makes the displacements land on the rounding
@@ -396,7 +420,34 @@ class TieCase(Case):
         ties = sum(1 for state in fits if (state["Dy"] + 32) % 64 == 0)
         if ties < self.LEAST_TIES:
             problems.append(f"dy on a rounding tie in {ties} fits, fewer than {self.LEAST_TIES}")
-        return problems
+        return problems + unshown(block, TIE_CHANGES)
+
+
+class RoundingCase(Case):
+    """stacks of source draws (model.rounding, draw_tiles) that put the sums of the rounding
+    constants one below their steps, and the magnification and the predictions on their ties,
+    at fits where the neighbouring value moves a resampled pixel. The draws and gains are the output of
+    python3 -m model.rounding (its search, with its default options), one row of eight draws a
+    stack, lane 0 first, -1 for a flat source"""
+
+    STACKS = ((75, 131, 111, 105, 43, -1, 90, 118), (56, 12, 46, 27, 64, 16, 87, 124),
+              (105, 130, 76, 50, 72, 74, 46, 25), (105, 157, 31, 147, 148, 49, 5, -1),
+              (86, -1, 49, 104, 106, 104, 102, 152))
+    GAINS = (256, 160, 256, 256, 160)
+
+    def __init__(self, name, first_tag):
+        super().__init__(name, len(self.STACKS), 0, constant_steps(0.0, 0.0, 0.0),
+                         [config(gain=gain) for gain in self.GAINS], first_tag=first_tag)
+        self.draws = {}
+
+    def tiles(self, scene, stack, number):
+        for draw in self.STACKS[stack]:
+            if draw not in self.draws:
+                self.draws[draw] = draw_tiles(draw)
+        return [self.draws[draw][number] for draw in self.STACKS[stack]]
+
+    def check(self, block):
+        return unshown(block, ROUNDING_CHANGES)
 
 
 def cases():
@@ -424,6 +475,7 @@ def cases():
                     resets=[[STACK_BEATS] * (LANES - 1) + [STACK_BEATS + 1]],
                     expected_stacks=[2] * (LANES - 1) + [1], expected_status=0x7F00),
         TieCase("ties", 3, 13, constant_steps(0.35, -0.20, 0.0), [config(gain=128)] * 3),
+        RoundingCase("rounding", 0),
     ]
 
 

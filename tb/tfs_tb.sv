@@ -1378,7 +1378,8 @@ module tfs_tb;
     join_none
 
     case (run)
-      "workload", "drift", "sweep", "late", "errors", "stall", "resets", "apb", "realign", "ties":
+      "workload", "drift", "sweep", "late", "errors", "stall", "resets", "apb", "realign", "ties",
+      "rounding":
         traffic_run();
       "tap":
         tap_run();
