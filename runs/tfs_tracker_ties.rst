@@ -104,10 +104,9 @@ Not run, and open
 - The ties run has not been through gate-level simulation (``signoff run --only
   gatesim``) nor through a ``signoff run --release``: release 1.2's runs at commit
   1249175 ran the ten runs before it.
-- The changes of ``lane_offset[1]`` and ``[3]`` to ``[6]`` were not run. They share the sum
-  of lanes 0, 2 and 7 at every fit of the run, since ``M`` is 0.
-- No run puts ``M`` on a tie of the magnification's rounding (``M + 128`` a multiple of
-  256). No test shows a change of that 128, and whether such a change can reach the
-  ports at all was not examined.
+- The changes of ``lane_offset[1]`` and ``[3]`` to ``[6]`` to 8191, the magnification's
+  rounding, a constant one larger, and the constants of the predictions for invalid
+  peaks are in the record *Rounding steps of the lane parameters*, with the run that
+  reaches them and the generator's check that each change shows in the egress.
 - Ties with ``M`` a non-zero multiple of 256, where the lanes' sums differ, are reached
   by no run.

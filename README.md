@@ -68,9 +68,9 @@ the records *Top-level repairs and release 1.1* and *Build history*.
 | SLVT share of cells | at most 28% | lane 7.89%, top 8.39%, block 7.92% (42,337 of 534,643) | `make metrics` in the release, 1249175 |
 | lane cells at synthesis | at most 52,000 | 51,526 | release lane run, 1249175 |
 | top cells at synthesis, own logic | planned 28,000 | 22,499 in `make eco-synth`, 22,491 in sign-off's size check | release top run, 1249175 |
-| bench on the RTL, both levels | every run passes | lane 10 of 10 runs; top 11 of 11 with the ties run, on the RTL and on the patched RTL (the release runs ran the ten before it) | release lane run, 1249175; top `signoff run --only lock,design,bench`, dc49d01 |
+| bench on the RTL, both levels | every run passes | lane 10 of 10 runs; top 12 of 12 with the ties and rounding runs, on the RTL and on the patched RTL (the release runs ran the ten before them) | release lane run, 1249175; top `signoff run --only lock,design,bench`, cfa048a |
 | coverage | 90% of lines and branches | top 99.79% and 97.50%, lane 99.69% and 99.46% | release runs, 1249175 |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 17 of 20; the ties run fails on lane 0's, 2's or 7's rounding constant of dx changed to 8191 (2,936 errors each) | release runs, 1249175; `--only bench` on the changed RTL, dc49d01; the records *Surviving mutants of the lane* and *Rounding ties of the lane parameters* |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 17 of 20; the ties run fails on any lane's rounding constant of dx changed to 8191 (2,936 errors each), and the rounding run on any lane's changed to 8193, on the magnification's 128 changed to 127 or 129, on dy's 32 changed to 33 and on each constant of the predictions for invalid peaks changed by one either way | release runs, 1249175; `--only bench` on the changed RTL, dc49d01 and cfa048a; the records *Surviving mutants of the lane*, *Rounding ties of the lane parameters* and *Rounding steps of the lane parameters* |
 | routed lane against the RTL | proved | all but 14 of 35,606 points proved, those on 64 random runs of 20,000 cycles | release lane run, 1249175 |
 | top after its ECO against the patched RTL and its synthesis | proved | 5,307 registers and 1,092 outputs against the RTL, 4,762 and 1,092 against the synthesis | release top run, 1249175 |
 | ECO of the top | only the change's cells and nets | 5 cells added, none moved, resized or removed, 9 nets routed again; ports, pins, outline, placement, clock tree and M8 to M9 unchanged | release top run, 1249175 |
@@ -93,10 +93,12 @@ the records *Top-level repairs and release 1.1* and *Build history*.
   lane* argues, from measurements and not by proof, that none changes an output, and the
   tap run's stimulus that catches a fifth depends on the lane's latency.
 - Sign-off's DRC deck samples 1,040 of the top's 5,200 windows and 90 of the lane's 450.
-- The top's ties run has passed on the RTL only: release 1.2's runs at 1249175, its
-  gate-level simulations among them, ran the ten runs before it. No run puts the
-  magnification on a tie of its rounding (`M + 128` a multiple of 256), so no test shows a
-  change of that 128, and no run reaches a tie of dx with `M` a non-zero multiple of 256.
+- The top's ties and rounding runs have passed on the RTL only: release 1.2's runs at
+  1249175, its gate-level simulations among them, ran the ten runs before them. The
+  rounding run reaches each lane's 8193 of dx and the magnification's 127 and 129 at one
+  fit each, with draws that hold only while the correlator and the tracker compute as
+  they do now (the case generator refuses them otherwise). No run reaches a tie of dx
+  with `M` a non-zero multiple of 256.
 - The ECO's recorded figures in `runs/signoff.csv` (`tfs_top_eco`) come from a whole
   `signoff run --record` of the ECO in a work tree that held no run of the lane, so its
   power counted the top's own cells alone. Power was recorded again in the release build,
