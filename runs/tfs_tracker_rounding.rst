@@ -48,9 +48,9 @@ prediction of y 31         sweep (8,168)
 prediction of y 33         drift (12,073)
 =========================  =========================================================
 
-So seven changes showed in no run: lanes 1 to 4's and lane 6's 8193, the magnification's
-127 and 129, and the prediction's 8193. Those of lanes 0, 5 and 7 and the predictions'
-other three showed in one run each by chance, at one fit.
+So eight changes showed in no run: lanes 1 to 4's and lane 6's 8193, the magnification's
+127 and 129, and the prediction of x's 8193. Those of lanes 0, 5 and 7 and the
+predictions' other three showed in one run each, in runs not made for them.
 
 The rounding run
 ----------------
@@ -153,9 +153,9 @@ prediction ``rounded_y`` 31     sweep (8,168), rounding (6,945)
 prediction ``rounded_y`` 33     drift (12,073), rounding (6,926)
 ==============================  ======================================================
 
-Every count of wrong egress beats is the model's. Where a prediction changes, the bench
-also reads a different SHIFT_Y or SHIFT_X at the end, one error more (6,945 against the
-model's 6,944 beats). Lanes 0, 2 and 7's 8191 were run with the ties run before it
+Every count of wrong egress beats is the model's. With the prediction of y's 31 the bench
+also reads a different SHIFT_Y at the end, one error more (6,945 against the model's
+6,944 beats). Lanes 0, 2 and 7's 8191 were run with the ties run before it
 (record *Rounding ties of the lane parameters*). In copies with ``rounded_mag`` 127 or
 129 or ``lane_offset[2]`` 8193, ``make eco-rtl`` and then ``signoff run
 signoff/tfs_top_eco.toml -j 3 --only bench`` failed the rounding run alone, with 5,362,
@@ -166,10 +166,11 @@ Not run, and open
 
 - Neither ties nor rounding has run in gate-level simulation or in a ``signoff run
   --release``: release 1.2's runs at 1249175 ran the ten runs before them.
-- Each lane's 8193 and the magnification's 127 and 129 are reached at one fit of the
-  run, and the predictions' changes at one to five. The run's draws hold that only
-  while the correlator and the tracker compute as they do now; the generator's check
-  refuses the case when they no longer do, and the search must then run again.
+- Each lane's 8193 and the magnification's 127 and 129 change the parameters of one
+  plane of the run, and the predictions' changes those of one to five. The run's draws
+  reach these points only while the correlator and the tracker compute as they do now;
+  the generator's check refuses the case when they no longer do, and the search must
+  then run again.
 - The lanes' resamplers round with constants of their own, which this record does not
   cover; they are not lane parameters.
 - No run reaches a tie of dx with ``M`` a non-zero multiple of 256. The rounding run
