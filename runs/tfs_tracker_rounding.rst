@@ -161,6 +161,11 @@ also reads a different SHIFT_Y at the end, one error more (6,945 against the mod
 signoff/tfs_top_eco.toml -j 3 --only bench`` failed the rounding run alone, with 5,362,
 991 and 991 errors, as on ``tfs_top``.
 
+``make check`` in a clean clone of commit 4c80948 with an empty HOME (``.ci/run``) passed
+its three groups in 37 min 27 s. In it the top's mutant check caught 30 of 30 and 20 of
+20 (one mutant set aside and one proved equivalent, both replaced) with the twelve runs.
+Coverage, the model's checks, four-state simulation and the flow group passed.
+
 Not run, and open
 -----------------
 
